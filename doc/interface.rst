@@ -20,7 +20,7 @@ Port                    Dir   Width  Clock           Function
 ``sensor_clk``          in    1                      sensor clock, 80 MHz, asynchronous
 ``axil_clk``            in    1                      register clock, ``core_clk`` / 2
 ``core_rst_n``          in    1      ``core_clk``    core domain reset, active low
-``sensor_rst_n``        in    1      async           sensor domain reset, active low
+``sensor_rst_n``        in    1      ``sensor_clk``  sensor domain reset, active low
 ``axil_rst_n``          in    1      async           register block reset, active low
 ``ev_valid``            in    1      ``sensor_clk``  event valid
 ``ev_ready``            out   1      ``sensor_clk``  event ready, from a register

@@ -69,15 +69,15 @@ in both directions.
 2.2 Resets
 ----------
 
-Each domain has its own active-low reset pin. ``sensor_rst_n`` and
-``axil_rst_n`` are asserted asynchronously and released through a two-stage
-reset synchronizer of their own domain. ``core_rst_n`` is sampled by a
-two-stage synchronizer on ``core_clk`` in both directions, so that the core
-domain enters and leaves reset on a clock edge. Status counters, the stream
-output registers and everything that the register block reads are cleared
-through their data inputs while the synchronized core reset is active. This
-keeps an AXI4-Lite read and a running stream receiver from seeing a partly
-cleared word. The tile's ``core_rst_n`` pin is driven by a register of the top
+Each domain has its own active-low reset pin. ``core_rst_n`` and
+``sensor_rst_n`` are sampled by a two-stage synchronizer of their own domain in
+both directions, so that the domain enters and leaves reset on a clock edge.
+Status counters, the stream output registers, ``ev_ready`` and everything that
+the register block reads are cleared through their data inputs while the
+synchronized reset is active. This keeps an AXI4-Lite read, a running stream
+receiver and the event sender from seeing a partly cleared word or a ready
+that changes between edges. ``axil_rst_n`` is asserted asynchronously and
+released through a two-stage reset synchronizer. The tile's ``core_rst_n`` pin is driven by a register of the top
 and is registered once more at the tile's port.
 
 The configuration registers take the synchronized ``axil_rst_n`` synchronously
@@ -124,10 +124,11 @@ Reset                Minimum low time                      Covers
 ===================  ====================================  ==========
 
 While a reset is active and until its domain has left reset, no port of that
-domain accepts a transfer. ``ev_ready`` is low while either FIFO side or its
-synchronized copy of the other side's reset is active. ``m_axis_tvalid`` is low
-from the third ``core_clk`` edge after ``core_rst_n`` falls until the core
-domain has left reset. The AXI4-Lite ready and valid outputs are low while
+domain accepts a transfer. ``ev_ready`` is low from the third ``sensor_clk`` edge
+after ``sensor_rst_n`` falls, and while either FIFO side or its synchronized
+copy of the other side's reset is active. ``m_axis_tvalid`` is low from the
+third ``core_clk`` edge after ``core_rst_n`` falls until the core domain has
+left reset. The AXI4-Lite ready and valid outputs are low while
 ``axil_rst_n`` is low and until its synchronizer has released.
 
 2.3 Modes
@@ -397,9 +398,10 @@ counted, because its older slice becomes the new accumulating slice.
 
 The tile counts the flow words that it queues, their distances and its
 unqualified and abandoned matches for each slice. After each rotation it sends
-one statistics word (section 3.6). Each tile forwards ``stat_in`` to
-``stat_out`` through one register and inserts its own word in a cycle in which
-``stat_in_valid`` is low. A word to be forwarded always wins over the tile's
+one statistics word (section 3.6). Each tile registers ``stat_in`` at its west
+pins and drives ``stat_out`` from a register at its east pins, so a word spends
+2 cycles crossing a tile. The tile inserts its own word in a cycle in which no
+word is forwarded. A word to be forwarded always wins over the tile's
 own word, which waits.
 
 5. Match schedule
@@ -501,7 +503,7 @@ acts as 1.
 --------------------
 
 The chain runs from the top through tile 0, tile 1, tile 3 and tile 2 back to
-the top, one register per hop. The top drives the chain's head idle and reads
+the top. Every hop between tiles is one wire from a register to a register. The top drives the chain's head idle and reads
 its end.
 
 6.5 Merge
@@ -609,26 +611,31 @@ across a channel or the spine. Budgets count from the mean clock arrival at the
 tile's registers. The hold budgets carry the on-chip variation of the clock
 paths below the H-tree split, 5% of about 2.5 ns on each side (0.25 ns in
 all), and the 80 ps tap spread. The derivation is given in the following
-table.
+table, for a path from a top register to a tile register. The setup column
+adds up what the outside of the tile needs, and the hold column the earliest
+arrival of data after the capturing edge.
 
 ============================================  ===========  ==========
 Item                                          Setup (ns)   Hold (ns)
 ============================================  ===========  ==========
-Period                                        8.51
-Setup uncertainty                             -0.25
-Top register clock-to-output, slow / fast     -0.60        0.12
-Top wire and buffers, up to 1.2 mm            -1.40        0.05
-Clock OCV below the split                     -0.25        -0.25
-Tap spread                                    -0.08        -0.08
-Left for the tile, pin to register           5.93 ... 2.0
+Clock OCV below the H-tree split              0.25         -0.25
+Tap spread                                    0.08         -0.08
+Top register clock-to-output (slow / fast)    0.60         +0.12
+Top wire and buffers, up to 1.2 mm            1.40         +0.01
+Outside of the tile                           2.33         -0.20
 ============================================  ===========  ==========
 
-The tile therefore takes an input delay of 6.0 ns (maximum) and -0.20 ns
-(minimum), leaving 2.26 ns from pin to register, and an output delay of 6.0 ns
-(maximum) and -0.35 ns (minimum), which makes each output hold for 0.35 ns
-beyond the top's register hold. At the top, the same figures bound the wire
-from each top register to the tile pin. The budgets are ``[-0.20, 6.0]`` for
-inputs and ``[-0.35, 6.0]`` for outputs in the tile's sign-off configuration.
+The input delay is set to 6.0 ns, well above the 2.33 ns that the outside
+needs, because the tile registers every input next to its pin. This leaves
+the tile 2.26 ns from pin to register after the 0.25 ns uncertainty, and the
+top keeps 3.67 ns of margin for a longer wire. The tile's inputs
+therefore take an input delay of 6.0 ns (maximum) and -0.20 ns (minimum). Its
+outputs take an output delay of 6.0 ns (maximum) and -0.35 ns (minimum): an
+output must hold for 0.35 ns past the edge, which covers the top register's
+hold time and the same 0.33 ns of clock allowances. At the top, the same
+figures bound the wire from each top register to the tile pin. The budgets
+are ``[-0.20, 6.0]`` for inputs and ``[-0.35, 6.0]`` for outputs in the tile's
+sign-off configuration.
 
 ``tile_id`` is a strap and is constant in operation. In ``shift`` every input
 and output has 10 ns each way against the 40 ns clock.

@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// ofe_core_reset_sync.sv
-// Core reset synchronizer, synchronous assertion and release
+// ofe_clocked_reset_sync.sv
+// Reset synchronizer, assertion and release on clock edges
 // ----------------------------------------------------------------------------
 
-module ofe_core_reset_sync (
+module ofe_clocked_reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
@@ -13,7 +13,7 @@ module ofe_core_reset_sync (
     logic first_stage;
     logic second_stage;
 
-    // Both edges of the pin are sampled, so the core domain enters reset on a
+    // Both edges of the pin are sampled, so the domain enters reset on a
     // clock edge and no read or stream register sees a partly cleared word.
     always_ff @(posedge clk) begin
         first_stage  <= rst_n_in;
