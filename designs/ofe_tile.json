@@ -1,0 +1,37 @@
+{
+  "top": "ofe_tile",
+  "files": [
+    "rtl/common/ofe_clock_gate.sv",
+    "rtl/common/ofe_slice_ram.sv",
+    "rtl/tile/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [],
+  "bench": {
+    "top": "yacuiba_ofe_tb",
+    "instance": "dut.u_tile0",
+    "files": [
+      "rtl/common/ofe_fifo_ram.sv",
+      "rtl/common/ofe_*sync.sv",
+      "rtl/top/*.sv",
+      "tb/yacuiba_ofe_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ofe_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/physical.mk",
+    "sdc": ["constraints/ofe_tile/func.sdc"]
+  },
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
