@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Tile partition layout settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set macro_cells  {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set block_views  {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan_style     partition
+set aspect_ratio        1.5
+set target_utilization  0.52
+set growth_factor       1.2
+set hold_cell_area      13000
+set die_margin          {4.80 3.78}
+set site_width          0.48
+set row_height          3.78
+
+# Macros stand in one column, flush west and north, each over a channel
+set macro_column_edge   west
+set macro_channel       100.0
+set macro_orientation   R0
+set macro_halo          {10.0 10.0}
+set row_min_width       80.0
+
+# Hierarchy levels from a macro up to the module fenced into its channel
+set channel_module_depth  2
+
+# ----------------------------------------------------------------------------
+# Layers and tracks
+# ----------------------------------------------------------------------------
+
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch         {0.48 0.42}
+set signal_layers       Metal1-Metal5
+set clock_layers        Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_vertical    Metal2
+set pin_layer_horizontal  Metal3
+
+# South edge, west to east, centred on the clock pin
+set south_pin_span        600.0
+set south_pins_west {
+    evt_valid evt_data evt_credit
+    tile_id
+    core_rst_n scan_en test_mode scan_in scan_out
+}
+set south_pin_centre      core_clk
+set south_pins_east {
+    rot_pulse rot_ready
+    flow_valid flow_data flow_credit
+    cfg_match_enable cfg_min_set cfg_max_set cfg_max_distance
+}
+
+# West and east edges, from their south ends upwards
+set west_pins             {stat_in_valid stat_in_data}
+set east_pins             {stat_out_valid stat_out_data}
+set side_pin_pitch        2.52
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_style            partition
+set rail_width            0.44
+set metal5_strap          {}
+set topmetal1_strap       {width 2.20 pitch 75.60 offset 13.60}
+set macro_metal5_strap    {width 2.20 pitch 15.12 offset 3.00}
+set macro_grid_halo       {0 0 0 0}
+set supply_pin_layers     TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains {
+    core_clk {0 1 2 3}
+}
+set scan_enable_port          scan_en
+set scan_band_rows            4
+set synchronizer_first_stage  {*first_stage*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set placement_density     0.60
+set placement_seed        1

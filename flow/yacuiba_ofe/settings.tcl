@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Top level layout settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set macro_cells  {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set tile_views   [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/ofe_tile/abstract"}]
+set block_views  [dict create ofe_tile $tile_views]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan_style     top
+set die_margin          {30.24 30.24}
+set site_width          0.48
+set row_height          3.78
+
+# Tiles 2 x 2 around the spine, port edges facing it, statistics ring
+# 0 -> 1 -> 3 -> 2 closing across the spine at each end
+set tile_cell           ofe_tile
+set tile_channel        40.32
+set spine_height        360.36
+set tile_sites {
+    u_tile0 {0 1 R0}
+    u_tile1 {1 1 R0}
+    u_tile2 {0 0 R180}
+    u_tile3 {1 0 R180}
+}
+
+# FIFO in the middle of the spine, its east edge this far west of the centre
+set fifo_offset         100.0
+set fifo_orientation    R0
+set macro_halo          {10.0 10.0}
+set row_min_width       80.0
+
+# ----------------------------------------------------------------------------
+# Layers and tracks
+# ----------------------------------------------------------------------------
+
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch         {0.48 0.42}
+set signal_layers       Metal1-TopMetal1
+set clock_layers        Metal2-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_vertical    Metal2
+set pin_layer_horizontal  Metal3
+set side_pin_pitch        1.68
+
+# Scan pins stand at the end nearer the tiles whose chains they carry
+set west_scan_bits        {0 1 2 3 8 9 10 11 16 17 18}
+set east_scan_bits        {4 5 6 7 12 13 14 15 19}
+
+# West and east ends of the spine, from south to north
+set west_pins {
+    ev_valid ev_ready ev_data
+    sensor_clk sensor_rst_n
+    scan_en test_mode
+}
+set east_pins {
+    m_axis_tvalid m_axis_tready m_axis_tdata
+    core_clk core_rst_n axil_clk axil_rst_n
+    s_axil_awaddr s_axil_awvalid s_axil_awready
+    s_axil_wdata s_axil_wstrb s_axil_wvalid s_axil_wready
+    s_axil_bresp s_axil_bvalid s_axil_bready
+    s_axil_araddr s_axil_arvalid s_axil_arready
+    s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready
+}
+foreach edge {west east} {
+    foreach bit [set ${edge}_scan_bits] {
+        lappend ${edge}_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_style            top
+set rail_width            0.44
+# Metal5 straps lie between the rails, which they would otherwise cover
+set metal5_strap          {width 1.60 pitch 37.80 offset 9.45}
+set topmetal1_strap       {width 2.20 pitch 75.60 offset 13.60}
+set topmetal2_strap       {width 5.00 pitch 60.00 offset 20.00}
+set channel_strap         {width 4.00 spacing 2.50 edge_spacing 6.00}
+set macro_metal5_strap    {width 2.20 pitch 15.12 offset 3.00}
+set macro_grid_halo       {0 0 0 0}
+set feed_pin_length       5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains {
+    core_clk   {16 17}
+    sensor_clk {18}
+    axil_clk   {19}
+}
+set scan_enable_port          scan_en
+set scan_band_rows            4
+set synchronizer_first_stage  {*first_stage*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set placement_density     0.60
+set placement_seed        1
