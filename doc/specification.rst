@@ -676,4 +676,34 @@ Figure                          Meaning                                         
 11. Sizing
 ==========
 
-This section is completed from the first synthesis of each level.
+The tile was synthesized at every allowed value of ``CANDIDATE_COLUMNS`` on
+the slow library with wire loads from the technology LEF. The cell counts are
+given in the following table.
+
+===  ======  ======================  =====  ===================
+C    Cells   Without buffers, ties   Flops  Logic area (um2)
+===  ======  ======================  =====  ===================
+4    15,110  14,244                  2,863  251,540
+5    16,571  15,893                  3,100  273,824
+6    17,326  16,393                  3,177  285,343
+7    18,247  17,283                  3,254  295,560
+===  ======  ======================  =====  ===================
+
+``CANDIDATE_COLUMNS`` is set to 4, which comes nearest the plan's 15,000
+cells per tile (0.7% over). The block fetcher (about 5,600 cells at C = 7),
+the slice writer with its 465 flags (about 3,000) and the compare tree do not
+shrink with C, and each column costs about 560 cells. At C = 4 a scale takes 2
+passes of 9 cycles, so a match takes about 75 cycles against the limit of 175.
+
+The top's own logic synthesizes to 7,413 cells (7,074 without buffers and
+ties, 2,487 flops), 3,600 below the plan's 11,000. Its largest parts are the
+merge queues (1,064 flops), the dispatcher (446) and the rotation controller
+with its divider (304). The plan's figure was an estimate without a breakdown,
+so the gap can't be traced to one unit. Nothing is padded. The engine totals 4 x 15,110 + 7,413,
+about 67,850 cells against the planned 71,000.
+
+The tile outline follows section 7.1 with the area of the C = 4 netlist:
+((256,353 + 41,775 of scan) x 1.2 + 13,000 + 450,307) / 0.52 = 1,578,962 um2,
+built as a core of 1,539.4 x 1,028.2 um (3:2) in a die of 1,549.0 x
+1,035.7 um. The top die follows as 3,198.7 x 2,494.8 um. Both outlines are
+checked again on the first routed tile.

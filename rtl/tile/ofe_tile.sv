@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module ofe_tile #(
-    parameter int CANDIDATE_COLUMNS = 7
+    parameter int CANDIDATE_COLUMNS = 4
 ) (
     // clock, reset and strap
     input  logic        core_clk,

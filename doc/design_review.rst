@@ -1,0 +1,92 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+==========================================
+Yacuiba-OFE design review
+==========================================
+
+1. Findings of the plan review
+==============================
+
+The plan was reviewed against the statement of work before design work began.
+Each finding below was shown with a concrete failing case. The following table
+gives the case, its severity, the fix now in the specification and the test or
+run that covers it. Bench runs are named by their plusargs (``test=NAME``) of
+``yacuiba_ofe_tb``.
+
+=====  ========  ==============================================  ==============================================  ==================================
+ID     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==================================
+DR-1   high      A fast 1-pixel edge empties the full-scale      Each scale qualifies on its own (set pixels     bench ``test=match``: fast edge
+                 block and window, all 49 candidates score 0     within limits, distance within the limit), the  expects a half- or quarter-scale
+                 and the finer scale wins by the tie. A dense    finest qualifying scale wins                    match, dense texture a full-scale
+                 texture saturates the quarter scale, which                                                      match
+                 then wins with (0, 0)
+DR-2   high      Ports registered on both sides form a 4-cycle   ``evt_`` and ``flow_`` run on credits against   bench ``test=burst``: events into
+                 loop; eight back-to-back events overflow a      4-entry receive queues                          one tile back to back; bench
+                 2-entry queue, and a long ``m_axis_tready``                                                     ``test=backpressure``: long
+                 low overruns a skid register                                                                    ``m_axis_tready`` low, every word
+                                                                                                                 accounted for
+DR-3   high      Each upper macro channel carried about 210      Write data decoded in each channel from         tile global route with no
+                 signals through a 60 um mouth with 192 tracks   address, bit index and kind (about 20           overflow at the channel mouths
+                                                                 signals); 100 um channels                       (layout run, not yet routed)
+DR-4   medium    An event's half-scale write just after a        The write kind follows the state of the macro   bench ``test=rotation``: the last
+                 rotation meets a cleared flag and sweep         written; tail writes to a macro that left the   events before each rotation at
+                 pointer 0, writes the whole word of the old     accumulating role are bit writes and never      every offset, both slices checked
+                 slice and sets a flag in the new one            touch the flags; the fetcher waits for them     through the next slices' matches
+DR-5   medium    ``sensor_rst_n`` alone drops the write pointer  Request and acknowledge handshake between the   bench ``test=reset_fifo``: each
+                 to 0 while the read side samples it, which      FIFO sides, each stopping on its own edge       reset alone in each cycle of a
+                 shows a level of up to 987 and dispatches                                                       FIFO transfer, checking
+                 stale entries                                                                                   ``ev_ready`` and dispatched events
+DR-6   medium    0/0 reads as above the band and N falls every   No matches leave N alone (now: one step         bench ``test=rotation``: matching
+                 rotation; N below 8 sticks; N + N/8 wraps       towards ``THRESHOLD``, see SR-2); step          disabled, N at each bound, slices
+                                                                 max(1, N/8); sum one bit wider and clamped;     with no matches
+                                                                 lower bound at least 1
+DR-7   medium    Counters on ``axil_clk`` count 100 core-rate    Status counters on ``core_clk``, read over the  bench ``test=axil``: back-to-back
+                 events as 50                                    synchronous path; a clear lasts two core        events compared with the counters,
+                                                                 cycles and wins over an increment               a clear that meets increments
+DR-8   medium    ``axil_rst_n`` while N is clamped mixes old     Configuration registers reset synchronously     bench ``test=reset_alone``:
+                 and reset bounds; a configuration flop can go   at an ``axil_clk`` edge                         ``axil_rst_n`` alone in mid-traffic
+                 metastable
+DR-9   medium    Macro input hold of 1.05 ns needs 0.8 ns of     Macros clocked with the registers; about two    routed hold at both corners and the
+                 early macro clock, beyond the 0.6 ns skew       delay cells on each macro input                 hold-buffer area script (layout
+                 limit                                                                                           run, not yet routed)
+DR-10  medium    The FIFO at the spine's west end overlaps the   FIFO in the pin-free middle of a 360 um spine   top floorplan and placement
+                 pin groups of tiles 0 and 2                                                                     picture and the floorplan check
+DR-11  medium    An outline sized at 52% from synthesis area     Outline sized from the expected final area      utilization in the floorplan check
+                 ends at 56 to 59% after the tree and repair                                                     on the placed tile; re-derived on
+                                                                                                                 the first routed tile
+DR-12  medium    An anti-diagonal edge moving (1, 1) reports     Tie keys in sensor orientation from             bench ``test=match``: the same
+                 (2, 0) in tile 0 and (0, 2) in tile 2           ``tile_id``                                     motion in all four quadrants gives
+                                                                                                                 the same stream word fields
+=====  ========  ==============================================  ==============================================  ==================================
+
+2. Findings of the second review
+================================
+
+A second reading of the plan and the statement of work worked five more cases
+through the design. The following table gives each case and its outcome.
+
+=====  ========  ==============================================  ==============================================  ==================================
+ID     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==================================
+SR-1   high      An edge moving 8 pixels per slice leaves the    A scale qualifies only if also 2 d <= n, so     bench ``test=match``: the edge at
+                 older full-scale window empty; the block's 9    an empty candidate never qualifies              x = 64 expects the quarter scale's
+                 set pixels score 9 everywhere, qualify, and                                                     exact match
+                 the tie gives (0, 0) at full scale
+SR-2   medium    N driven down to 40 by a small fast object,     After a slice with events but no matches, N     bench ``test=rotation``: N driven
+                 then a sparse scene: no scale qualifies, no     moves one step towards ``THRESHOLD``            down, then a sparse scene, N
+                 matches, N never moves again                                                                    steps back
+SR-3   medium    ``axil_clk`` delivered 300 ps late turns a      The SoC delivers the two pins within 200 ps;    the constraints' inter-clock
+                 core-to-AXI path with 50 ps of hold margin      the constraints add 200 ps to setup and hold    uncertainty, timed at both corners
+                 into a 250 ps hold miss                         uncertainty between the clocks                  in the sign-off run
+SR-4   medium    ``core_rst_n`` falling 0.2 ns before an edge    ``core_rst_n`` is synchronized on both edges;   bench ``test=reset_alone``: core
+                 clears counter bits asynchronously inside a     status and stream registers clear through       reset during a counter read and
+                 read register's setup window                    their data inputs                               during a stream word
+SR-5   medium    An event for two tiles is written by the idle   A due rotation pauses dispatch and is decided   bench ``test=halo``: boundary
+                 tile in slice k and by the busy tile in slice   only after every dispatch queue is empty and    events with one tile's queue
+                 k + 1                                           every event credit has returned                 loaded, checked through the
+                                                                                                                 following slices' matches
+=====  ========  ==============================================  ==============================================  ==================================
