@@ -24,10 +24,11 @@ DR-1   high      A fast 1-pixel edge empties the full-scale      Each scale qual
                  and the finer scale wins by the tie. A dense    finest qualifying scale wins                    match, dense texture a full-scale
                  texture saturates the quarter scale, which                                                      match
                  then wins with (0, 0)
-DR-2   high      Ports registered on both sides form a 4-cycle   ``evt_`` and ``flow_`` run on credits against   bench ``test=burst``: events into
-                 loop; eight back-to-back events overflow a      4-entry receive queues                          one tile back to back; bench
-                 2-entry queue, and a long ``m_axis_tready``                                                     ``test=backpressure``: long
-                 low overruns a skid register                                                                    ``m_axis_tready`` low, every word
+DR-2   high      Ports registered on both sides form a 4-cycle   ``evt_`` and ``flow_`` run on credits against   bench ``test=workload`` and
+                 loop; eight back-to-back events overflow a      4-entry receive queues                          ``test=burst``: events into one
+                 2-entry queue, and a long ``m_axis_tready``                                                     tile back to back; bench
+                 low overruns a skid register                                                                    ``test=backpressure``: long
+                                                                                                                 ``m_axis_tready`` low, every word
                                                                                                                  accounted for
 DR-3   high      Each upper macro channel carried about 210      Write data decoded in each channel from         tile global route with no
                  signals through a 60 um mouth with 192 tracks   address, bit index and kind (about 20           overflow at the channel mouths
@@ -40,7 +41,7 @@ DR-5   medium    ``sensor_rst_n`` alone drops the write pointer  Request and ack
                  to 0 while the read side samples it, which      FIFO sides, each stopping on its own edge       reset alone in each cycle of a
                  shows a level of up to 987 and dispatches                                                       FIFO transfer, checking
                  stale entries                                                                                   ``ev_ready`` and dispatched events
-DR-6   medium    0/0 reads as above the band and N falls every   No matches leave N alone (now: one step         bench ``test=rotation``: matching
+DR-6   medium    0/0 reads as above the band and N falls every   No matches leave N alone (now: one step         bench ``test=adaptive``: matching
                  rotation; N below 8 sticks; N + N/8 wraps       towards ``THRESHOLD``, see SR-2); step          disabled, N at each bound, slices
                                                                  max(1, N/8); sum one bit wider and clamped;     with no matches
                                                                  lower bound at least 1
@@ -58,7 +59,7 @@ DR-10  medium    The FIFO at the spine's west end overlaps the   FIFO in the pin
 DR-11  medium    An outline sized at 52% from synthesis area     Outline sized from the expected final area      utilization in the floorplan check
                  ends at 56 to 59% after the tree and repair                                                     on the placed tile; re-derived on
                                                                                                                  the first routed tile
-DR-12  medium    An anti-diagonal edge moving (1, 1) reports     Tie keys in sensor orientation from             bench ``test=match``: the same
+DR-12  medium    An anti-diagonal edge moving (1, 1) reports     Tie keys in sensor orientation from             bench ``test=halo``: the same
                  (2, 0) in tile 0 and (0, 2) in tile 2           ``tile_id``                                     motion in all four quadrants gives
                                                                                                                  the same stream word fields
 =====  ========  ==============================================  ==============================================  ==================================
@@ -76,7 +77,7 @@ SR-1   high      An edge moving 8 pixels per slice leaves the    A scale qualifi
                  older full-scale window empty; the block's 9    an empty candidate never qualifies              x = 64 expects the quarter scale's
                  set pixels score 9 everywhere, qualify, and                                                     exact match
                  the tie gives (0, 0) at full scale
-SR-2   medium    N driven down to 40 by a small fast object,     After a slice with events but no matches, N     bench ``test=rotation``: N driven
+SR-2   medium    N driven down to 40 by a small fast object,     After a slice with events but no matches, N     bench ``test=adaptive``: N driven
                  then a sparse scene: no scale qualifies, no     moves one step towards ``THRESHOLD``            down, then a sparse scene, N
                  matches, N never moves again                                                                    steps back
 SR-3   medium    ``axil_clk`` delivered 300 ps late turns a      The SoC delivers the two pins within 200 ps;    the constraints' inter-clock

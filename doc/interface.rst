@@ -96,8 +96,8 @@ ignore writes.
 Offset   Register               Type  Fields                                  Reset
 =======  =====================  ====  ======================================  =================
 0x00     ``CTRL``               RW    [0] MATCH_EN, [1] ADAPT_EN              0x0000_0001
-0x04     ``CLEAR``              W     [0] write 1 to clear the status          reads 0
-                                      counters
+0x04     ``CLEAR``              W     [0] write 1 with byte 0 strobed to       reads 0
+                                      clear the status counters
 0x08     ``THRESHOLD``          RW    [15:0] rotation threshold               0x0000_0800
 0x0C     ``BOUNDS``             RW    [15:0] N_MIN, [31:16] N_MAX              0x4000_0040
 0x10     ``BAND``               RW    [9:0] DIST_LOW, [25:16] DIST_HIGH        0x0030_0010

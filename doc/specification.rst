@@ -48,14 +48,14 @@ records the value chosen and why.
 
 The engine has three clock pins, which the following table lists.
 
-==============  ==========  =======  ================================================
-Clock           Frequency   Period   Domain
-==============  ==========  =======  ================================================
-``core_clk``    117.5 MHz   8.51 ns  FIFO read side, dispatcher, tiles, rotation,
-                                     merge, status counters
-``sensor_clk``  80 MHz      12.5 ns  event link, FIFO write side
-``axil_clk``    58.75 MHz   17.02 ns AXI4-Lite register block and configuration
-==============  ==========  =======  ================================================
+==============  ==========  ========  ================================================
+Clock           Frequency   Period    Domain
+==============  ==========  ========  ================================================
+``core_clk``    117.5 MHz   8.51 ns   FIFO read side, dispatcher, tiles, rotation,
+                                      merge, status counters
+``sensor_clk``  80 MHz      12.5 ns   event link, FIFO write side
+``axil_clk``    58.75 MHz   17.02 ns  AXI4-Lite register block and configuration
+==============  ==========  ========  ================================================
 
 ``sensor_clk`` is asynchronous to the other two. ``axil_clk`` is ``core_clk``
 divided by two outside the engine, with rising edges aligned, so that paths
@@ -267,7 +267,7 @@ Bits     Field             Meaning
 39:38    tile              the tile's ``tile_id``
 37       abandoned         a match was abandoned at the rotation
 36:26    matches           flow words queued in the slice, 0 to 2,047
-25:10    distance_sum      sum of (|dx| + |dy|) << scale over those matches
+25:10    distance_sum      sum of (abs(dx) + abs(dy)) << scale over matches
 9:0      unqualified       matches dropped with no qualifying scale,
                            saturating at 1,023
 =======  ================  ===============================================
@@ -358,7 +358,7 @@ finds the best candidate of the scale.
 ------------
 
 Within a scale the best candidate has the lowest distance. Ties go to the
-smaller |dx| + |dy|, then to the lower dy, then to the lower dx, where dx and
+smaller abs(dx) + abs(dy), then to the lower dy, then to the lower dx, where dx and
 dy are taken in sensor orientation (dx negated for tiles 1 and 3, dy for tiles
 2 and 3, from ``tile_id``). Every quadrant therefore reports one motion alike.
 
@@ -476,7 +476,8 @@ dispatched between two decisions.
 After the decision the controller collects one statistics word from each tile
 from the end of the chain, sums their matches and distances, and divides the
 summed distance by the summed matches with a sequential divider. The mean
-distance is kept in 1/16 of a full-scale pixel, saturating at 1,023. The
+distance is kept in 1/16 of a full-scale pixel as floor(16 x sum / matches),
+saturating at 1,023. The
 dispatcher stays paused until N has been updated, so that N changes only
 between slices.
 
@@ -495,7 +496,8 @@ no events                                      unchanged
 =============================================  ===============================
 
 The result is formed one bit wider than N and clamped to
-[max(1, ``N_MIN``), ``N_MAX``]. A write to ``THRESHOLD`` loads N with the
+[max(1, ``N_MIN``), ``N_MAX``]. If ``N_MIN`` lies above ``N_MAX``, the lower
+bound wins. After a core reset N equals ``THRESHOLD``. A write to ``THRESHOLD`` loads N with the
 written value and wins over an update in the same cycle. A ``THRESHOLD`` of 0
 acts as 1.
 

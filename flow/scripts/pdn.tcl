@@ -35,10 +35,10 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
 # A TopMetal1 pair in the channel between the tile columns joins the spine's
 # grid to the TopMetal2 straps over the tiles. pdngen drops, without a
-# message, any TopMetal1 strap that comes within about 5 um of one laid before
-# it, so the pair is laid first, at the channel centre, and the regular strap
-# that falls into the channel gives way to it. Near a tile edge the straps are
-# cut back to the spine.
+# message, a TopMetal1 strap that stands a few microns from one laid before it
+# (2.5 um was too near), so the pair is laid first, at the channel centre, and
+# a regular strap that falls next to it gives way. Straps within about 4 um of
+# a tile edge are cut back to the spine.
 if {$grid_style eq "top"} {
     set core          [$block getCoreArea]
     set tile_width    [expr {[[[ord::get_db] findMaster $tile_cell] getWidth] / double($dbu)}]

@@ -9,7 +9,7 @@ set def_file $::env(PICTURE_DEF)
 set image    $::env(PICTURE_FILE)
 set image_width 1000
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach lef [glob -nocomplain $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                                $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef] {

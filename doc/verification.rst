@@ -1,0 +1,265 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst
+.. Reference model, test cases and bench runs
+.. ---------------------------------------------------------------------------
+
+==========================================
+Yacuiba-OFE verification
+==========================================
+
+1. Verification environment
+===========================
+
+The engine is verified at the top level, with the four tiles where they stand.
+A Python reference model computes the slices, matches, statistics and the
+rotation controller of the specification at slice level. A generator drives the
+model with scenes and writes each test case as a stimulus file and an expected
+file. The self-checking testbench ``yacuiba_ofe_tb`` reads these files, drives
+the ports of ``yacuiba_ofe`` and compares every stream word and register with
+the model. The files are listed in the following table.
+
+===============================  ==============================================
+File                             Contents
+===============================  ==============================================
+``model/ofe_model.py``           reference model (standard library and NumPy)
+``model/make_cases.py``          scenes, case generator and file writer
+``tests/cases/NAME.stim.hex``    stimulus of case NAME, one 64-bit operation a
+                                 line
+``tests/cases/NAME.expect.hex``  expected outcome of each event of case NAME
+``tb/yacuiba_ofe_tb.sv``         testbench, case interpreter and directed runs
+===============================  ==============================================
+
+Every generated file states in its first line that it is generated and by
+which script. The cases are regenerated with ``python3 model/make_cases.py``
+from the project's root. The generator is seeded, so the files change only
+when a scene or the model changes.
+
+2. Reference model
+==================
+
+2.1 Slices and matches
+----------------------
+
+The model takes event words in dispatch order. It drops events outside the
+sensor, mirrors each event into the local coordinates of every tile that
+stores it, and sets its pixel at each stored scale in that tile's accumulating
+slice. A slice is a group of consecutive dispatched events, closed by a
+rotation. In fixed mode with ``THRESHOLD`` = N and no cycle limit, every slice
+holds exactly N in-range events, because the dispatcher pauses at the count and
+the decision waits for every copy to be written. A rotation by the cycle limit
+is applied where the case says it happens.
+
+For an owned event in a slice with two complete slices before it, the model
+scores the 49 displacements of each scale by D(dx, dy) of the specification,
+with pixels outside the stored region read as 0. It picks the best candidate
+of each scale by the tie rule in sensor orientation, qualifies each scale on
+its own and keeps the finest qualifying scale. The result is the 48-bit tile
+flow word, converted to the 64-bit stream word, or an unqualified match.
+
+2.2 Statistics and N
+--------------------
+
+At each rotation the model forms the statistics word of every tile, adds the
+unqualified and abandoned matches to the counters, and updates N in adaptive
+mode by the rules of the specification. It also keeps ``MEAN_DISTANCE``,
+``TILE_MATCHES_01``, ``TILE_MATCHES_23``, ``THRESHOLD_NOW`` and the counters, so
+that a case can compare any register with the model.
+
+The model settles the points that the specification leaves open as the
+following table gives.
+
+=====================================  ========================================
+Point                                  Model
+=====================================  ========================================
+Mean distance                          16 x distance sum / matches, truncated,
+                                       saturating at 1,023
+Rotation due on the count              when the slice count reaches or passes N
+``THRESHOLD_NOW`` with ``THRESHOLD``   1, the N in use
+of 0
+Clamp with N_MIN above N_MAX           the lower bound wins
+N after a core reset                   ``THRESHOLD``
+``CLEAR`` with byte 0 not strobed      no clear
+=====================================  ========================================
+
+3. Test cases
+=============
+
+3.1 Stimulus
+------------
+
+A case is a sequence of operations that the bench executes in order. The
+operation code sits in bits 63:60 of each line, as the following table gives.
+
+====  =================  ======================================================
+Code  Operation          Action of the bench
+====  =================  ======================================================
+0     event              wait the gap in ``sensor_clk`` cycles (bits 47:32),
+                         then send the event word (bits 31:0) on ``ev_``
+1     write              AXI4-Lite write of bits 31:0 to the address in bits
+                         39:32 with the strobes in bits 43:40
+2     check              AXI4-Lite read of the address in bits 39:32, compared
+                         with bits 31:0
+3     settle             wait for an empty FIFO and then for the given number
+                         of cycles without a stream word
+4     ready              ``m_axis_tready`` low, high or random
+5     account            compare words and counters with the expected file
+6     mark               match-time probe, event-rate measurement, full-rate
+                         burst or full-FIFO check
+7     wait rotation      poll ``ROTATION_COUNT`` until it reaches the value
+8     delay              wait the given number of ``core_clk`` cycles
+9     reset              pulse ``core_rst_n`` for 30 cycles
+F     end
+====  =================  ======================================================
+
+Events that the bench paces reach an idle engine. A probe follows a settle, so
+that any match started by a burst has ended, and the first paced event of a
+slice waits for the rotation and then for the update of N. Each case uses each
+timestamp once, so that a stream word identifies its event.
+
+3.2 Expected outcomes
+---------------------
+
+The expected file has one line for each event that starts a match in the
+model, holding a class in bits 67:64 and the stream word in bits 63:0. The
+classes are given in the following table.
+
+=====  ===============================================================
+Class  Meaning
+=====  ===============================================================
+1      word, paced; it must arrive
+2      word, paced, last of its slice; it may be abandoned at the rotation
+3      word of a burst; it may be skipped by a busy engine
+4      unqualified, paced; it counts in ``UNQUALIFIED_COUNT``
+5      unqualified, last of its slice; it counts or is abandoned
+6      unqualified in a burst; it may be skipped
+=====  ===============================================================
+
+A paced slice closes on a filler event at a quiet pixel that qualifies at no
+scale. The abandonment of its match then moves a count between
+``UNQUALIFIED_COUNT`` and ``ABANDON_COUNT`` but leaves the matches, the mean
+distance and N as the model has them.
+
+4. Testbench
+============
+
+4.1 Clocks and resets
+---------------------
+
+The bench generates the three clocks of the following table. ``+period_ns``
+sets the ``core_clk`` period.
+
+==============  ===========  =================================================
+Clock           Period (ns)  Generation
+==============  ===========  =================================================
+``core_clk``    8.51         ``+period_ns``
+``axil_clk``    17.02        toggled in the same statement as each rising
+                             ``core_clk`` edge, so the rising edges coincide
+``sensor_clk``  12.50247     free running from a phase of 3.14159 ns, so that
+                             the crossing passes through every alignment
+==============  ===========  =================================================
+
+Every run starts with all three resets asserted for longer than their minimum.
+The skew between ``axil_clk`` and ``core_clk`` is a matter of the constraints
+and is not simulated.
+
+4.2 Checks
+----------
+
+The bench reads each output as the coming rising edge of its clock sees it,
+from a copy taken at the falling edge before. What the bench reads then does
+not depend on the order in which a simulator applies the updates of that edge.
+Inputs change just after a rising edge, or at the falling edge for the event
+link.
+The bench checks the following at all times.
+
+* Every stream word that moves is compared field by field with the expected
+  word of its timestamp. A word for an unknown event, for an event that
+  qualifies at no scale, or a second word for one event fails.
+* ``m_axis_tvalid`` and ``m_axis_tdata`` hold until the word moves.
+* ``m_axis_tvalid`` is low from the third ``core_clk`` edge after
+  ``core_rst_n`` falls, and ``ev_ready`` from the third ``sensor_clk`` edge
+  after ``sensor_rst_n`` falls.
+* Every AXI4-Lite response is OKAY unless the test expects SLVERR or DECERR.
+
+At the account operation the bench requires every class 1 word. It requires
+``MATCH_COUNT`` to equal the words seen on the stream, ``ABANDON_COUNT`` to
+cover the missing class 2 words, and ``UNQUALIFIED_COUNT`` to lie within the
+bounds that the classes and the abandoned matches allow. In a case without
+bursts these bounds meet, and the count is exact.
+
+A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after
+3 ms of simulated time with ``BENCH FAIL``.
+
+5. Runs
+=======
+
+5.1 Run list
+------------
+
+The bench has ten runs, each selected by ``+test=NAME``. The following table
+gives what each covers, its check and the review finding or case it covers.
+
+================  ==========================================  ========================================  ============
+Run               Coverage                                    Check                                     Finding
+================  ==========================================  ========================================  ============
+``workload``      five moving textures in all quadrants and   every word against the model, counters,   DR-2, DR-7
+                  across the centre at the full sensor rate,  figures
+                  match-time probes in each tile, 720 events
+                  for tile 0 back to back
+``match``         a 1-pixel edge at 6 pixels a slice, an      paced probes expect the half, quarter     DR-1, SR-1
+                  edge at 8 pixels a slice with a probe at    and full scale
+                  x = 64, a dense texture at 1 pixel a slice
+``halo``          an anti-diagonal edge moving (1, 1) in      every quadrant reports (2, 0); probes     DR-12, SR-5
+                  each quadrant, a texture across the         at the four centre pixels see an event
+                  centre, events at the sensor edges and      that waited for a busy tile queue
+                  outside it, an event near the centre
+                  behind a loaded tile queue
+``burst``         768 events at the full sensor rate while    no gap in the first 560 events,           DR-2, DR-5
+                  the first rotation waits                    ``ev_ready`` falls, ``FIFO_LEVEL`` of
+                                                              512, every event counted
+``backpressure``  ``m_axis_tready`` low for three slices,     words before and after exact, no word     DR-2
+                  then high, then random                      lost or changed, ``MATCH_COUNT``
+``rotation``      slices closed on an event near the centre   probes at the four centre pixels see      DR-4
+                  whose arrival sweeps the end of the         the closing event in the right slice,
+                  1,024-cycle minimum, ``THRESHOLD`` of 0,    ``ROTATION_COUNT``, ``THRESHOLD_NOW``
+                  rotations by the cycle limit with and
+                  without events
+``adaptive``      fast motion driving N down, a sparse scene  ``THRESHOLD_NOW`` and                     DR-6, SR-2
+                  with no matches, matching disabled,         ``ROTATION_COUNT`` after every slice,
+                  N_MIN of 0 with N down to 1, N_MAX of       ``MEAN_DISTANCE``
+                  65,535 against an overflowing step,
+                  ``THRESHOLD`` written at swept delays
+                  after a rotation
+``axil``          reset values, field masks, byte strobes,    responses and read values, counters of    DR-7
+                  read-only and unmapped addresses, address   back-to-back events, clears fitting one
+                  without data, held responses, write and     fixed latency in every trial
+                  read of one register in one cycle, 16
+                  clears in a random word stream
+``reset_alone``   each reset alone in mid-traffic with an     ``ev_ready``, handshake outputs,          DR-8, SR-4
+                  access right after it, ``axil_rst_n``       configuration kept or reset, counters 0
+                  before both kinds of ``core_clk`` edge,     in reset, read returns the old value or
+                  ``core_rst_n`` just before an edge during   0, stream word never partly cleared,
+                  a counter read and with a held stream       exact events afterwards, a full case
+                  word
+``reset_fifo``    resets at their minimum length, alone and   ``ev_ready``, no stale or lost event,     DR-5
+                  together, after random traffic, at each     a full case afterwards
+                  ``core_clk`` cycle after an event is taken
+================  ==========================================  ========================================  ============
+
+5.2 Figures
+-----------
+
+The workload run prints the figures of the following table.
+
+================================  ==============================================
+Figure                            Measurement
+================================  ==============================================
+``FIGURE event_cycles``           ``core_clk`` cycles between two reads of
+                                  ``EVENT_COUNT`` divided by the events between
+                                  them, while 720 events for tile 0 fill the
+                                  FIFO
+``FIGURE match_cycles``           largest ``core_clk`` cycle count from the
+                                  acceptance of a probe on ``ev_`` to its word
+                                  on ``m_axis_``, over one probe in each tile
+``FIGURE candidate_columns``      C as section 11 of the specification gives it
+================================  ==============================================
