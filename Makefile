@@ -213,7 +213,7 @@ equivalence-tile: $(BUILD)/ofe_tile/equivalence/report.json
 # signoff_run NAME CONFIG OPTIONS
 signoff_run = $(SIGNOFF) run $(2) $(3) --out $(BUILD)/signoff-runs/$(1) 2>&1 | tee $(BUILD)/signoff-runs/$(1).log
 
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,mutants
 
 # The tile is judged on its placed and stitched layout, the top on its
 # netlist until it is placed.

@@ -691,16 +691,16 @@ C    Cells   Without buffers, ties   Flops  Logic area (um2)
 7    18,247  17,283                  3,254  295,560
 ===  ======  ======================  =====  ===================
 
-``CANDIDATE_COLUMNS`` is set to 4, which comes nearest the plan's 15,000
+``CANDIDATE_COLUMNS`` is set to 4, which comes nearest the planned 15,000
 cells per tile (0.7% over). The block fetcher (about 5,600 cells at C = 7),
 the slice writer with its 465 flags (about 3,000) and the compare tree do not
 shrink with C, and each column costs about 560 cells. At C = 4 a scale takes 2
 passes of 9 cycles, so a match takes about 75 cycles against the limit of 175.
 
 The top's own logic synthesizes to 7,413 cells (7,074 without buffers and
-ties, 2,487 flops), 3,600 below the plan's 11,000. Its largest parts are the
+ties, 2,487 flops), 3,600 below the planned 11,000. Its largest parts are the
 merge queues (1,064 flops), the dispatcher (446) and the rotation controller
-with its divider (304). The plan's figure was an estimate without a breakdown,
+with its divider (304). The planned figure of section 1 was an estimate without a breakdown,
 so the gap can't be traced to one unit. Nothing is padded. The engine totals 4 x 15,110 + 7,413,
 about 67,850 cells against the planned 71,000.
 

@@ -1,0 +1,39 @@
+.. ---------------------------------------------------------------------------
+.. README.rst
+.. Table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+==========
+Runs
+==========
+
+Each run that decided something has a short record in this folder. The
+following table lists the runs in order. Timing is at the slow corner
+(1.08 V, 125 C), and hold at the fast corner once a clock tree exists. Before
+the clock tree, timing uses ideal clocks and wire estimates from placement.
+The state ``277e5c3`` + tree is the first complete RTL in the working tree
+above that commit.
+Cell area counts standard cells without the SRAM macros. A dash marks a figure
+that the stage reached does not give.
+
+===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
+Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC  Cell area (um2)
+===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
+001  ``277e5c3`` + tree  both          synthesis      +0.05     0         -         -         -    295,560 (C=7)
+002  working tree        ``ofe_tile``  placement      +0.11     0         -         0.0997    -    295,682 (C=7)
+002  working tree        top           placement      +0.97     0         -         0.0995    -    170,403
+003  ``df8a2d9``         ``ofe_tile``  placement      +0.50     0         -         0.0990    -    256,353 (C=4)
+003  ``df8a2d9``         top           placement      +0.38     0         -         0.0995    -    168,022
+004  ``df8a2d9``         both          mutants        -         -         -         -         -    -
+===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
+
+The records are the following.
+
+=====  ==========================================  =====================================================
+Run    Record                                      Decision
+=====  ==========================================  =====================================================
+001    ``001_first_synthesis.rst``                 ``CANDIDATE_COLUMNS`` = 4 from the cell counts
+002    ``002_first_placement.rst``                 capture registers fenced into the macro channels
+003    ``003_placement_c4.rst``                    outline re-derived at C = 4; top grid channel straps
+004    ``004_first_mutants.rst``                   mutants in CI; survivors listed for better tests
+=====  ==========================================  =====================================================
