@@ -10,11 +10,16 @@ module ofe_reset_sync (
     output logic rst_n_out
 );
 
+    logic reset_n;
     logic first_stage;
     logic second_stage;
 
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
+    // test_mode also keeps the pin from clearing the synchronizer itself, so
+    // its two flops shift with the rest of the chain.
+    assign reset_n = rst_n_in | test_mode;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             first_stage  <= 1'b0;
             second_stage <= 1'b0;
         end else begin
