@@ -14,7 +14,9 @@ the clock tree, timing uses ideal clocks and wire estimates from placement.
 The state ``277e5c3`` + tree is the first complete RTL in the working tree
 above that commit.
 Cell area counts standard cells without the SRAM macros. A dash marks a figure
-that the stage reached does not give.
+that the stage reached does not give. Overflow is that of global placement up
+to placement, and the number of gcell edges over their adjusted capacity in
+global routing after that. From run 007 on, the figures are sign-off's.
 
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC  Cell area (um2)
@@ -25,6 +27,10 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 003  ``df8a2d9``         ``ofe_tile``  placement      +0.50     0         -         0.0990    -    256,353 (C=4)
 003  ``df8a2d9``         top           placement      +0.38     0         -         0.0995    -    168,022
 004  ``df8a2d9``         both          mutants        -         -         -         -         -    -
+005  working tree        ``ofe_tile``  clock tree     +0.26     0         +0.09     -         -    331,157 (C=4)
+006  working tree        ``ofe_tile``  route          +0.10     0         +0.08     14        0    351,132 (C=4)
+007  working tree        ``ofe_tile``  sign-off       +0.18     0         +0.10     14        0    351,132 (C=4)
+008  working tree        ``ofe_tile``  sign-off       +0.16     0         +0.10     104       0    358,662 (C=4)
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -36,4 +42,8 @@ Run    Record                                      Decision
 002    ``002_first_placement.rst``                 capture registers fenced into the macro channels
 003    ``003_placement_c4.rst``                    outline re-derived at C = 4; top grid channel straps
 004    ``004_first_mutants.rst``                   mutants in CI; survivors listed for better tests
+005    ``005_tile_clock_tree.rst``                 no root buffer distance; SRAM clock pins kept on the net
+006    ``006_tile_hold_margin.rst``                hold margin 0.20 ns after the tree, 0.10 on global routes
+007    ``007_tile_first_signoff.rst``              SRAM data inputs over their slew limit after routing
+008    ``008_tile_macro_feeds.rst``                buffers under the SRAM pins and behind their drivers
 =====  ==========================================  =====================================================

@@ -8,8 +8,8 @@ design = "designs/ofe_tile.json"
 
 [files]
 synth = "build/ofe_tile/synth/ofe_tile.v"
-def   = "build/ofe_tile/final.def"
-gds   = "build/ofe_tile/final.gds"
+def   = "build/ofe_tile/6_route.def"
+gds   = "build/ofe_tile/ofe_tile.gds"
 
 # ==============================================================
 # Macros

@@ -97,3 +97,28 @@ set synchronizer_first_stage  {*first_stage*}
 
 set placement_density     0.60
 set placement_seed        1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set macro_clock_pin       A_CLK
+set cts_cluster_size      8
+set cts_max_skew          0.30
+set macro_feed_distance   150.0
+set macro_feed_buffer     sg13g2_buf_4
+set macro_trunk_distance  600.0
+set macro_trunk_buffer    sg13g2_buf_16
+set setup_margin          0.10
+set hold_margin           0.20
+set route_hold_margin     0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        10
+set route_threads         8
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,16 @@
+name,figure,value
+ofe_tile,bench_candidate_columns,4
+ofe_tile,bench_event_cycles,3
+ofe_tile,bench_match_cycles,92
+ofe_tile,cell_area_um2,358662
+ofe_tile,core_area_um2,1.57296e+06
+ofe_tile,die_area_um2,1.59447e+06
+ofe_tile,excepted_endpoints,0
+ofe_tile,exceptions,4
+ofe_tile,hold_slack_ns,0.096881
+ofe_tile,period_ns,8.51
+ofe_tile,power_mw,12.4644
+ofe_tile,setup_slack_ns,0.162907
+ofe_tile,synth_cells,15765
+ofe_tile,timed_endpoints,12950
+ofe_tile,wire_length_um,1.48563e+06
