@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
 # physical.mk
-# Layout stages of the tile and the top, through placement
+# Layout stages of the tile and the top, through their GDS
 # ----------------------------------------------------------------------------
 
 IMAGE_DIR        ?= doc/images
 PHYSICAL_CORNERS := slow typ fast
 PICTURE_VIEWER   ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+PICTURE_WINDOW   ?= QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash -threads $(THREADS)
 PICTURE_PALETTE  ?= magick
 PYTHON           ?= python3
 
@@ -38,33 +39,123 @@ $(BUILD)/$(1)/$(2).odb: $(STAMPS)/$(1)-$(2).sha256
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
 endef
 
-# level_stages LEVEL FLOORPLAN_INPUTS
+# level_stages LEVEL FLOORPLAN_INPUTS CLOCK_STAGE CLOCK_SCRIPT ROUTE_SCRIPT CLOCK_INPUTS
 define level_stages
 $(call layout_stage,$(1),1_floorplan,flow/scripts/floorplan.tcl,$(2))
 $(call layout_stage,$(1),2_scan_swap,flow/scripts/scan_swap.tcl,$(BUILD)/$(1)/1_floorplan.odb)
 $(call layout_stage,$(1),3_pdn,flow/scripts/pdn.tcl,$(BUILD)/$(1)/2_scan_swap.odb)
 $(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb flow/scripts/scan_stitch.tcl)
 
+$(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6))
+$(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb)
+
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-cts: $(BUILD)/$(1)/$(3).odb
+$(1)-route: $(BUILD)/$(1)/6_route.odb
 
-.PHONY: $(1)-floorplan $(1)-place
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route
 endef
 
-$(eval $(call level_stages,ofe_tile,$(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc))
-$(eval $(call level_stages,yacuiba_ofe,$(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v constraints/yacuiba_ofe/func.sdc $(TILE_VIEWS)))
+TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc
+TOP_INPUTS       := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v constraints/yacuiba_ofe/func.sdc $(TILE_VIEWS)
+TOP_CLOCK_INPUTS := flow/scripts/block_clock.tcl flow/scripts/modes.tcl constraints/yacuiba_ofe/shift.sdc
+
+# The top builds its own H-tree and protects the tile pins before routing
+$(eval $(call level_stages,ofe_tile,$(TILE_INPUTS),5_cts,cts.tcl,route.tcl))
+$(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top.tcl,$(TOP_CLOCK_INPUTS)))
+
+# ============================================================================
+# Tile GDS
+# ============================================================================
+
+TILE_GDS      := $(BUILD)/ofe_tile/ofe_tile.gds
+GDS_TECH_DIR  := $(BUILD)/ofe_tile/gds_tech
+
+$(eval $(call content_stamp,ofe_tile-gds,$(BUILD)/ofe_tile/6_route.def flow/scripts/gds.py,$(TILE_MACROS)))
+
+$(TILE_GDS): $(STAMPS)/ofe_tile-gds.sha256
+	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/ofe_tile/6_route.def --top ofe_tile --tech-dir $(GDS_TECH_DIR) \
+	    --macros $(TILE_MACROS) --output $@ > $(BUILD)/ofe_tile/7_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/ofe_tile/7_gds.log; exit 1; }
+	@tail -1 $(BUILD)/ofe_tile/7_gds.log
+
+ofe_tile-gds: $(TILE_GDS)
+ofe_tile-final: ofe_tile-route ofe_tile-gds $(IMAGE_DIR)/ofe_tile_routed.png
+
+.PHONY: ofe_tile-gds ofe_tile-final
+
+# ============================================================================
+# Top GDS
+# ============================================================================
+
+TOP_GDS := $(BUILD)/yacuiba_ofe/yacuiba_ofe.gds
+
+$(eval $(call content_stamp,yacuiba_ofe-gds,$(BUILD)/yacuiba_ofe/6_route.def $(TILE_GDS) $(TILE_VIEW_DIR)/ofe_tile.lef \
+    flow/scripts/gds_top.py,$(TOP_MACROS)))
+
+$(TOP_GDS): $(STAMPS)/yacuiba_ofe-gds.sha256
+	$(PYTHON) flow/scripts/gds_top.py --def $(BUILD)/yacuiba_ofe/6_route.def --top yacuiba_ofe \
+	    --tech-dir $(BUILD)/yacuiba_ofe/gds_tech --macros $(TOP_MACROS) \
+	    --block ofe_tile $(TILE_VIEW_DIR)/ofe_tile.lef $(TILE_GDS) --output $@ > $(BUILD)/yacuiba_ofe/7_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/yacuiba_ofe/7_gds.log; exit 1; }
+	@tail -1 $(BUILD)/yacuiba_ofe/7_gds.log
+
+yacuiba_ofe-gds: $(TOP_GDS)
+
+.PHONY: yacuiba_ofe-gds
+
+# ============================================================================
+# Top clock tree check
+# ============================================================================
+
+CLOCK_LIMITS     := flow/yacuiba_ofe/clock_limits.tcl
+CLOCK_CHECK_DEPS := flow/check_clock.tcl flow/scripts/block_clock.tcl $(BUILD)/yacuiba_ofe/5_htree.odb
+
+clock-check: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS)
+	$(call level_environment,yacuiba_ofe) CLOCK_LIMITS=$(CLOCK_LIMITS) $(PNR) flow/check_clock.tcl \
+	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/clock_check.log
+
+# The same figures on the routed top, with its extracted parasitics
+clock-check-routed: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS) $(BUILD)/yacuiba_ofe/6_route.odb
+	$(call level_environment,yacuiba_ofe) CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_STAGE=6_route $(PNR) flow/check_clock.tcl \
+	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/clock_check_routed.log
+
+# The check must fail on limits that no tree meets
+clock-check-fails: $(CLOCK_CHECK_DEPS) tests/fixtures/bad_clock_limits.tcl
+	@if $(call level_environment,yacuiba_ofe) CLOCK_LIMITS=tests/fixtures/bad_clock_limits.tcl \
+	        $(PNR) flow/check_clock.tcl > $(BUILD)/yacuiba_ofe/clock_check_fails.log 2>&1; then \
+	    echo "clock check passed the bad limits"; exit 1; \
+	elif grep -q 'Clock check FAILED' $(BUILD)/yacuiba_ofe/clock_check_fails.log; then \
+	    grep FAIL $(BUILD)/yacuiba_ofe/clock_check_fails.log; \
+	    echo "clock check failed the bad limits, as it should"; \
+	else \
+	    tail -20 $(BUILD)/yacuiba_ofe/clock_check_fails.log; echo "clock check stopped without a verdict"; exit 1; \
+	fi
+
+.PHONY: clock-check clock-check-routed clock-check-fails
+
+yacuiba_ofe-final: yacuiba_ofe-route yacuiba_ofe-gds clock-check clock-check-routed clock-check-fails \
+    $(IMAGE_DIR)/yacuiba_ofe_clock.png
+
+.PHONY: yacuiba_ofe-final
 
 # ============================================================================
 # Tile abstract
 # ============================================================================
 
+# The views come from the routed tile once it exists, else from the placed
+# one, which is as far as continuous integration builds
+TILE_ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/ofe_tile/6_route.odb),6_route,4_place)
+
 # Each corner's view is written in a session of its own
 define abstract_corner
-$$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/4_place.odb constraints/ofe_tile/func.sdc \
-    flow/scripts/abstract.tcl flow/scripts/load.tcl flow/ofe_tile/settings.tcl,$(PNR_VERSION)))
+$$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/$(TILE_ABSTRACT_STAGE).odb \
+    constraints/ofe_tile/func.sdc flow/scripts/abstract.tcl flow/scripts/load.tcl flow/ofe_tile/settings.tcl,\
+    $(PNR_VERSION) $(TILE_ABSTRACT_STAGE)))
 
 $(TILE_VIEW_DIR)/ofe_tile_$(1).lib: $(STAMPS)/ofe_tile-abstract-$(1).sha256
-	$$(call run_layout,ofe_tile,flow/scripts/abstract.tcl,CORNER=$(1))
+	$$(call run_layout,ofe_tile,flow/scripts/abstract.tcl,CORNER=$(1) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE))
 endef
 
 $(foreach corner,$(PHYSICAL_CORNERS),$(eval $(call abstract_corner,$(corner))))
@@ -80,18 +171,28 @@ ofe_tile-abstract: $(TILE_VIEWS)
 # ============================================================================
 
 # A palette of 64 colours keeps each picture near 100 KB
-# picture LEVEL EXTRA_LEFS
+# picture LEVEL STAGE VIEW EXTRA_LEFS
 define picture
-$(IMAGE_DIR)/$(1)_placed.png: $(BUILD)/$(1)/4_place.def flow/scripts/picture.tcl
+$(IMAGE_DIR)/$(1)_$(3).png: $(BUILD)/$(1)/$(2).def flow/scripts/picture.tcl
 	@mkdir -p $$(@D)
-	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/4_place.def PICTURE_FILE=$$@ PICTURE_LEFS="$(2)" \
-	    $(PICTURE_VIEWER) flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_FILE=$$@ PICTURE_LEFS="$(4)" \
+	    $(PICTURE_VIEWER) flow/scripts/picture.tcl > $(BUILD)/$(1)/picture_$(3).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture_$(3).log; exit 1; }
 	$(PICTURE_PALETTE) $$@ -colors 64 PNG8:$$@
 endef
 
-$(eval $(call picture,ofe_tile,))
-$(eval $(call picture,yacuiba_ofe,$(TILE_VIEW_DIR)/ofe_tile.lef))
+$(eval $(call picture,ofe_tile,4_place,placed,))
+$(eval $(call picture,ofe_tile,6_route,routed,))
+$(eval $(call picture,yacuiba_ofe,4_place,placed,$(TILE_VIEW_DIR)/ofe_tile.lef))
+
+# The H-tree is drawn with rulers, which only the viewer's window offers. A
+# script that stops leaves the window open, hence the time limit.
+$(IMAGE_DIR)/yacuiba_ofe_clock.png: $(BUILD)/yacuiba_ofe/5_htree.def flow/scripts/picture_clock.tcl
+	@mkdir -p $(@D)
+	LEVEL=yacuiba_ofe PICTURE_DEF=$(BUILD)/yacuiba_ofe/5_htree.def PICTURE_FILE=$@ PICTURE_LEFS="$(TILE_VIEW_DIR)/ofe_tile.lef" \
+	    $(PICTURE_WINDOW) flow/scripts/picture_clock.tcl > $(BUILD)/yacuiba_ofe/picture_clock.log 2>&1 \
+	    || { tail -20 $(BUILD)/yacuiba_ofe/picture_clock.log; exit 1; }
+	$(PICTURE_PALETTE) $@ -colors 64 PNG8:$@
 
 pictures: $(IMAGE_DIR)/ofe_tile_placed.png $(IMAGE_DIR)/yacuiba_ofe_placed.png
 

@@ -8,8 +8,8 @@ design = "designs/yacuiba_ofe.json"
 
 [files]
 synth = "build/yacuiba_ofe/synth/yacuiba_ofe.v"
-def   = "build/yacuiba_ofe/final.def"
-gds   = "build/yacuiba_ofe/final.gds"
+def   = "build/yacuiba_ofe/6_route.def"
+gds   = "build/yacuiba_ofe/yacuiba_ofe.gds"
 
 # ==============================================================
 # Macros and hardened tiles
@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "ofe_tile"
 lef  = "build/ofe_tile/abstract/ofe_tile.lef"
-gds  = "build/ofe_tile/final.gds"
+gds  = "build/ofe_tile/ofe_tile.gds"
 lib  = { slow = "build/ofe_tile/abstract/ofe_tile_slow.lib", typical = "build/ofe_tile/abstract/ofe_tile_typ.lib", fast = "build/ofe_tile/abstract/ofe_tile_fast.lib" }
 
 # ==============================================================

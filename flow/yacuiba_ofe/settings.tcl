@@ -114,3 +114,47 @@ set synchronizer_first_stage  {*first_stage*}
 
 set placement_density     0.60
 set placement_seed        1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# H-tree from the core clock pin to the four tile clock pins
+set htree_clock             core_clk
+set htree_layers            Metal5-TopMetal1
+set htree_buffer            sg13g2_buf_16
+set htree_tap_buffer        sg13g2_buf_16
+set htree_branch_buffer     sg13g2_buf_8
+set htree_root_inset        40.0
+set htree_trunk_span        800.0
+set htree_arm_offset        14.0
+set htree_common_offset     24.0
+set htree_branch_spacing    8.0
+set htree_match_length      2.0
+
+# Branches are delayed to the tile registers' insertion in whole stages
+set htree_delay_cell        sg13g2_buf_2
+set htree_delay_tolerance   0.04
+set htree_delay_limit       40
+
+# axil_clk is timed with core_clk, sensor_clk apart from both
+set synchronous_clock       axil_clk
+set write_clock             sensor_clk
+
+set shift_sdc               constraints/yacuiba_ofe/shift.sdc
+set clock_fanout_limit      8
+set cts_cluster_size        8
+set cts_cluster_diameter    100.0
+set cts_max_skew            0.15
+set setup_margin            0.10
+set hold_margin             0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        20
+set slew_margin           40
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

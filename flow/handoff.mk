@@ -1,0 +1,200 @@
+# ----------------------------------------------------------------------------
+# handoff.mk
+# Flat timing, layout checks, hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_RUNS     := $(BUILD)/signoff-runs
+TILE_SIGNOFF_OUT ?= $(SIGNOFF_RUNS)/ofe_tile.full
+TOP_SIGNOFF_OUT  ?= $(SIGNOFF_RUNS)/yacuiba_ofe.full
+
+# Steps run in a make of their own read the same makefiles
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Corner names of the views, and of sign-off's parasitics
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# toml_files CONFIG: the layout files and macro views that a sign-off configuration names
+toml_files = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+             views = [view for macro in config.get("macro", []) for key in ("lef", "gds", "lib") if key in macro \
+                      for view in (macro[key].values() if isinstance(macro[key], dict) else [macro[key]])]; \
+             print(" ".join(list(config["files"].values()) + views))' $(1))
+
+# toml_file CONFIG KEY: one entry of a configuration's [files]
+toml_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])' $(1) $(2))
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Both levels' routed netlists and extracted parasitics, as the last whole
+# sign-off run of each wrote them, one session for each mode and corner.
+FLAT_DIR      := $(BUILD)/flat_timing
+FLAT_SESSIONS := func:slow func:fast shift:slow shift:fast
+
+flat_environment = LEVEL=yacuiba_ofe TILE_VIEWS=$(TILE_VIEW_DIR) \
+                   FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$(TOP_SIGNOFF_OUT)/parasitics \
+                   FLAT_TILE_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v FLAT_TILE_PARASITICS=$(TILE_SIGNOFF_OUT)/parasitics
+
+flat-timing: flow/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/summary.txt
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; name=$${mode}_$$corner; \
+	    $(flat_environment) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$name.rpt \
+	        $(PNR) -log $(FLAT_DIR)/$$name.log flow/flat_timing.tcl > /dev/null || failed=1; \
+	    { grep -hE '^(setup|hold)  ' $(FLAT_DIR)/$$name.rpt 2>/dev/null | sed "s/^/$$mode $$corner  /"; \
+	      grep -hE '^FAIL|^Error' $(FLAT_DIR)/$$name.log; \
+	      grep -h '^Flat timing' $(FLAT_DIR)/$$name.log || echo "Flat timing FAILED  $$mode $$corner  see $(FLAT_DIR)/$$name.log"; \
+	    } | tee -a $(FLAT_DIR)/summary.txt; \
+	done; \
+	exit $$failed
+
+.PHONY: flat-timing
+
+# ============================================================================
+# Layout checks
+# ============================================================================
+
+LAYOUT_CHECK_DIR := $(BUILD)/layout_checks
+
+# layout_check LEVEL CONFIG SIGNOFF_OUT: the routed level against its targets
+define layout_check
+layout-check-$(1): flow/check_layout.py flow/check_floorplan.py
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	TILE_VIEWS=$(TILE_VIEW_DIR) $(PYTHON) flow/check_layout.py --level $(1) --def $$(call toml_file,$(2),def) \
+	    --settings flow/$(1)/settings.tcl --signoff-report $(3)/report.json | tee $(LAYOUT_CHECK_DIR)/$(1).log
+
+.PHONY: layout-check-$(1)
+endef
+
+$(eval $(call layout_check,ofe_tile,signoff/ofe_tile.toml,$(TILE_SIGNOFF_OUT)))
+$(eval $(call layout_check,yacuiba_ofe,signoff/yacuiba_ofe.toml,$(TOP_SIGNOFF_OUT)))
+
+# The check must fail on a routed tile that is wrong on purpose, and for
+# each planted fault
+LAYOUT_FAULTS := 'FAIL  utilization' 'FAIL  outline' 'FAIL  south pin order' 'FAIL  signal layers used' \
+                 'FAIL  feed points VDD' 'FAIL  static drop VDD'
+
+layout-checks-fails: flow/check_layout.py tests/fixtures/bad_tile_routed.def tests/fixtures/bad_tile_report.json
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@if $(PYTHON) flow/check_layout.py --level ofe_tile --def tests/fixtures/bad_tile_routed.def \
+	        --settings flow/ofe_tile/settings.tcl --signoff-report tests/fixtures/bad_tile_report.json \
+	        > $(LAYOUT_CHECK_DIR)/fixture.log 2>&1; then \
+	    echo "layout check passed a bad layout"; exit 1; \
+	fi
+	@for fault in $(LAYOUT_FAULTS); do \
+	    grep -q "^$$fault " $(LAYOUT_CHECK_DIR)/fixture.log || { tail -5 $(LAYOUT_CHECK_DIR)/fixture.log; \
+	        echo "layout check missed the planted fault: $$fault"; exit 1; }; \
+	done
+	@grep -E "^($$(echo $(LAYOUT_FAULTS) | sed 's/ FAIL/|FAIL/g')) " $(LAYOUT_CHECK_DIR)/fixture.log
+	@echo "layout check failed the bad layout, as it should"
+
+layout-checks:
+	@failed=0; \
+	for level in ofe_tile yacuiba_ofe; do \
+	    $(SUBMAKE) layout-check-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: layout-checks layout-checks-fails
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# What each level hands on: its signed-off GDS, the tile's abstract and
+# timing views from its routed database, and the netlist and parasitics of
+# the last whole sign-off run. Nothing here is committed.
+HANDOFF_DIR := $(BUILD)/handoff
+
+# handoff_copy TARGET SOURCE
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# handoff_level LEVEL CONFIG SIGNOFF_OUT
+define handoff_level
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(call toml_file,$(2),gds))
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(3)/layout/final.v)
+$(foreach pair,$(HANDOFF_CORNERS),
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef,$(3)/parasitics/$(lastword $(subst :, ,$(pair))).spef))
+$(foreach mode,func shift,
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc))
+
+HANDOFF_VIEWS += $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v \
+                 $(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef) \
+                 $(foreach mode,func shift,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+endef
+
+$(eval $(call handoff_level,ofe_tile,signoff/ofe_tile.toml,$(TILE_SIGNOFF_OUT)))
+$(eval $(call handoff_level,yacuiba_ofe,signoff/yacuiba_ofe.toml,$(TOP_SIGNOFF_OUT)))
+
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/ofe_tile/ofe_tile.lef,$(TILE_VIEW_DIR)/ofe_tile.lef))
+$(foreach corner,$(PHYSICAL_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/ofe_tile/ofe_tile_$(corner).lib,$(TILE_VIEW_DIR)/ofe_tile_$(corner).lib)))
+
+HANDOFF_VIEWS += $(HANDOFF_DIR)/ofe_tile/ofe_tile.lef $(foreach corner,$(PHYSICAL_CORNERS),$(HANDOFF_DIR)/ofe_tile/ofe_tile_$(corner).lib)
+
+# A view of the last sign-off run that is missing names the run to make
+$(TILE_SIGNOFF_OUT)/%:
+	@echo "$@ is missing: run the tile's whole sign-off (make signoff-run-tile)"; exit 1
+
+$(TOP_SIGNOFF_OUT)/%:
+	@echo "$@ is missing: run the top's whole sign-off (make signoff-run-top)"; exit 1
+
+# The tile's views are always those of its routed database
+handoff:
+	$(SUBMAKE) TILE_ABSTRACT_STAGE=6_route handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
+	@echo "$(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/SHA256SUMS"
+
+.PHONY: handoff handoff-views
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level is built to the files that its configuration names, tile
+# first, and the top on the tile's routed views. Each whole run has its own
+# folder. The project's own checks then run on the routed layouts. Every
+# step runs whatever the others do, and the closing line counts them.
+ROUTED_LAYOUT := TILE_ABSTRACT_STAGE=6_route TILE_LAYOUT_DB=$(BUILD)/ofe_tile/6_route.odb \
+                 TILE_LAYOUT_NETLIST=$(BUILD)/ofe_tile/6_route.v TOP_SCAN_DB=$(BUILD)/yacuiba_ofe/6_route.odb
+
+signoff-build-tile:
+	$(SUBMAKE) $(call toml_files,signoff/ofe_tile.toml)
+
+signoff-build-top:
+	$(SUBMAKE) $(ROUTED_LAYOUT) $(call toml_files,signoff/yacuiba_ofe.toml)
+
+signoff-run-tile:
+	@mkdir -p $(SIGNOFF_RUNS)
+	$(SIGNOFF) run signoff/ofe_tile.toml -j $(THREADS) --out $(TILE_SIGNOFF_OUT) 2>&1 | tee $(TILE_SIGNOFF_OUT).log
+
+signoff-run-top:
+	@mkdir -p $(SIGNOFF_RUNS)
+	$(SIGNOFF) run signoff/yacuiba_ofe.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
+
+SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
+                 floorplan-checks clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
+                 scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
+                 flat-timing
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(SUBMAKE) $(ROUTED_LAYOUT) $$step; then \
+	        passed=$$((passed + 1)); echo "signoff: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "signoff: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff signoff-build-tile signoff-build-top signoff-run-tile signoff-run-top
