@@ -108,6 +108,9 @@ Code  Operation          Action of the bench
 7     wait rotation      poll ``ROTATION_COUNT`` until it reaches the value
 8     delay              wait the given number of ``core_clk`` cycles
 9     reset              pulse ``core_rst_n`` for 30 cycles
+A     statistics         compare ``TILE_MATCHES_01``, ``TILE_MATCHES_23`` and
+                         ``MEAN_DISTANCE`` with the stream words of the
+                         sequence number in bits 2:0
 F     end
 ====  =================  ======================================================
 
@@ -176,6 +179,8 @@ The bench checks the following at all times.
   word of its timestamp. A word for an unknown event, for an event that
   qualifies at no scale, or a second word for one event fails.
 * ``m_axis_tvalid`` and ``m_axis_tdata`` hold until the word moves.
+* A probe's word arrives within 700 / C ``core_clk`` cycles of its
+  acceptance, even when the probe reaches its tile during a sweep.
 * ``m_axis_tvalid`` is low from the third ``core_clk`` edge after
   ``core_rst_n`` falls, and ``ev_ready`` from the third ``sensor_clk`` edge
   after ``sensor_rst_n`` falls.
@@ -187,6 +192,14 @@ cover the missing class 2 words, and ``UNQUALIFIED_COUNT`` to lie within the
 bounds that the classes and the abandoned matches allow. In a case without
 bursts these bounds meet, and the count is exact.
 
+The bench counts the stream words of each sequence number and tile, and sums
+abs(dx_full) + abs(dy_full) over them. At the statistics operation, which
+follows the rotation that closes the slice, the per-tile counts must equal
+``TILE_MATCHES_01`` and ``TILE_MATCHES_23``, and ``MEAN_DISTANCE`` must equal
+floor(16 x sum / count), or keep its value after a slice without words. This
+check does not depend on which burst events found an idle engine, so it also
+holds for slices of more than a thousand matches.
+
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after
 3 ms of simulated time with ``BENCH FAIL``.
 
@@ -196,7 +209,7 @@ A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after
 5.1 Run list
 ------------
 
-The bench has ten runs, each selected by ``+test=NAME``. The following table
+The bench has twelve runs, each selected by ``+test=NAME``. The following table
 gives what each covers, its check and the review finding or case it covers.
 
 ================  ==========================================  ========================================  ============
@@ -219,22 +232,42 @@ Run               Coverage                                    Check             
                                                               512, every event counted
 ``backpressure``  ``m_axis_tready`` low for three slices,     words before and after exact, no word     DR-2
                   then high, then random                      lost or changed, ``MATCH_COUNT``
-``rotation``      slices closed on an event near the centre   probes at the four centre pixels see      DR-4
+``rotation``      slices closed on an event near the centre   probes at the four centre pixels see      DR-4, SR-5
                   whose arrival sweeps the end of the         the closing event in the right slice,
-                  1,024-cycle minimum, ``THRESHOLD`` of 0,    ``ROTATION_COUNT``, ``THRESHOLD_NOW``
-                  rotations by the cycle limit with and
-                  without events
+                  1,024-cycle minimum, ``THRESHOLD`` of 0,    ``ROTATION_COUNT``, ``THRESHOLD_NOW``,
+                  rotations by the cycle limit with and       a probe at each single-tile closing
+                  without events, slices closed on an event   pixel finds it in its block
+                  of one tile only, for each tile in turn
 ``adaptive``      fast motion driving N down, a sparse scene  ``THRESHOLD_NOW`` and                     DR-6, SR-2
                   with no matches, matching disabled,         ``ROTATION_COUNT`` after every slice,
                   N_MIN of 0 with N down to 1, N_MAX of       ``MEAN_DISTANCE``
                   65,535 against an overflowing step,
                   ``THRESHOLD`` written at swept delays
                   after a rotation
+``texture``       the ``texture`` case: eight patches in      every word against the model, the         DR-1, DR-12
+                  each tile that move by the 48 non-zero      statistics of every slice against the
+                  displacements and a still patch, noise      stream, a probe in the sweep within
+                  rows of 4 to 6 pixels, ``MAX_DIST`` of 12,  700 / C cycles, stale pixels show as
+                  6, 9, 4, 10 and 7, patches left out of one  words for unqualified events, no word
+                  slice and probed in the next two, a probe   lost from the stalled engine
+                  that follows another event of its tile
+                  in the sweep, a texture in a halo word
+                  written early in every sweep, a texture
+                  in a word left out of every other slice;
+                  then the ``ties`` case:
+                  gratings and diagonal stripes that tie two
+                  candidates in every quadrant, eight words
+                  of tile 3 with the stream stopped, the
+                  last held in the engine
+``statistics``    3,900 events for 490 us in one slice, so    ``TILE_MATCHES_*`` and                    DR-6
+                  that each tile makes 256 to 511 matches     ``MEAN_DISTANCE`` against the stream,
+                  and the summed matches exceed 1,024         counters
 ``axil``          reset values, field masks, byte strobes,    responses and read values, counters of    DR-7
                   read-only and unmapped addresses, address   back-to-back events, clears fitting one
-                  without data, held responses, write and     fixed latency in every trial
-                  read of one register in one cycle, 16
-                  clears in a random word stream
+                  without data, held responses, write and     fixed latency in every trial, a read
+                  read of one register in one cycle, 16       presented with the release of
+                  clears in a random word stream, reads       ``axil_rst_n`` taken on the third
+                  presented as ``axil_rst_n`` rises           ``axil_clk`` edge
 ``reset_alone``   each reset alone in mid-traffic with an     ``ev_ready``, handshake outputs,          DR-8, SR-4
                   access right after it, ``axil_rst_n``       configuration kept or reset, counters 0
                   before both kinds of ``core_clk`` edge,     in reset, read returns the old value or

@@ -28,6 +28,7 @@ OP_MARK = 0x6
 OP_WAIT_ROTATION = 0x7
 OP_DELAY = 0x8
 OP_RESET = 0x9
+OP_STATISTICS = 0xA
 OP_END = 0xF
 
 MARK_MATCH_TIME = 1
@@ -108,6 +109,12 @@ class Case:
     def account(self):
         self.op(OP_ACCOUNT, 0)
 
+    def statistics(self, slice_index):
+        """Compare the statistics of a closed slice with its stream words."""
+        self.wait_rotation(slice_index + 1)
+        self.delay(200)
+        self.op(OP_STATISTICS, slice_index & 7)
+
     # events
     def next_timestamp(self):
         value = self.timestamp
@@ -116,11 +123,12 @@ class Case:
             raise ValueError(f"{self.name}: timestamps exhausted")
         return value
 
-    def event(self, x, y, gap=0, paced=False, polarity=None, await_rotation=True):
+    def event(self, x, y, gap=0, paced=False, polarity=None, await_rotation=True,
+              spacing=PACED_GAP):
         if polarity is None:
             polarity = self.random.getrandbits(1)
         if paced:
-            gap = max(gap, PACED_GAP)
+            gap = max(gap, spacing)
         if paced and await_rotation and self.engine.slice_count == 0 and self.engine.rotations > 0:
             self.wait_rotation(self.engine.rotations)
             self.delay(ROTATION_SETTLE)
@@ -154,8 +162,8 @@ class Case:
         for x, y in pixels:
             self.event(x, y, gap=gap)
 
-    def probe(self, x, y, gap=PROBE_GAP):
-        return self.event(x, y, gap=gap, paced=True)
+    def probe(self, x, y, gap=PROBE_GAP, spacing=PACED_GAP):
+        return self.event(x, y, gap=gap, paced=True, spacing=spacing)
 
     def paced(self, pixels, gap=PROBE_GAP):
         for x, y in pixels:
@@ -245,7 +253,7 @@ def pick(rng, pixels, count, inside):
     return choices[:count]
 
 
-def slice_with_probes(case, pixels, probes):
+def slice_with_probes(case, pixels, probes, gap=PROBE_GAP):
     """Burst the slice's pixels, then send the probes paced, then close."""
     probe_set = set(probes)
     rest = [p for p in pixels if p not in probe_set]
@@ -254,7 +262,7 @@ def slice_with_probes(case, pixels, probes):
     if probes:
         case.settle(150)
     for x, y in probes:
-        case.probe(x, y)
+        case.probe(x, y, gap=gap, spacing=min(gap, PACED_GAP))
     case.close_slice()
 
 
@@ -538,6 +546,7 @@ def case_rotation():
         case.engine.rotate()
         case.check(model.ROTATION_COUNT)
     case.write(model.CYCLE_LIMIT, 0)
+    rotation_by_tile(case)
     case.write(model.THRESHOLD, 6)
     case.final_checks(statistics=False)
     return case
@@ -651,8 +660,335 @@ def case_traffic():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Patches in local coordinates
+# ----------------------------------------------------------------------------
+
+
+def square_points(rng, radius, density):
+    return [(i, j) for j in range(-radius, radius + 1) for i in range(-radius, radius + 1)
+            if rng.random() < density]
+
+
+class Patch:
+    """A texture of one tile in its local coordinates, moved by an offset per slice."""
+
+    def __init__(self, tile, centre, points, offsets):
+        self.tile = tile
+        self.centre = centre
+        self.points = set(points)
+        self.offsets = offsets
+        self.noise = {}
+        self.absent = set()
+
+    def relative(self, k):
+        if k in self.absent:
+            return set()
+        return self.points.symmetric_difference(self.noise.get(k, set()))
+
+    def origin(self, k):
+        return self.centre[0] + self.offsets[k][0], self.centre[1] + self.offsets[k][1]
+
+    # The mirror of a tile is its own inverse, so to_local also maps a local
+    # pixel back to the sensor.
+    def sensor(self, k):
+        ox, oy = self.origin(k)
+        return [model.to_local(self.tile, ox + i, oy + j) for i, j in sorted(self.relative(k))]
+
+    def probe(self, k, rng, reach=1):
+        ox, oy = self.origin(k)
+        near = sorted((i, j) for i, j in self.relative(k) if abs(i) <= reach and abs(j) <= reach)
+        i, j = rng.choice(near) if near else (0, 0)
+        return model.to_local(self.tile, ox + i, oy + j)
+
+
+def outcome_of(case, x, y):
+    """Outcome of a probe at (x, y) in the current slice, without sending it."""
+    engine = case.engine
+    tile, u, v = model.owner(x, y)
+    if engine.rotations < 2:
+        return None
+    return model.match(tile, engine.tiles[tile][-2], engine.tiles[tile][-3], u, v, engine.limits)
+
+
+def interleaved(groups):
+    """One item of each group in turn, so that paced probes visit the tiles in turn."""
+    result = []
+    for index in range(max(len(group) for group in groups)):
+        result += [group[index] for group in groups if index < len(group)]
+    return result
+
+
+def case_texture():
+    case = Case("texture", "every displacement in every tile, noise rows and stale words", 101)
+    configure(case, 64, limits=0x000C_7F03)
+    case.reset_core()
+    rng = case.random
+    slices = 12
+
+    # Each of the 24 displacement pairs (d, -d) is one patch's in every tile.
+    # Patch offsets are 0 in even slices and d, e, f in slices 1, 3 and 5, so
+    # probes in slices 2 to 7 see d, -d, e, -e, f and -f.
+    halves = [(dx, dy) for dy in range(-3, 4) for dx in range(-3, 4) if (dx, dy) > (0, 0)]
+    spots = [(16, 16), (48, 16), (80, 16), (112, 16), (16, 52), (48, 52), (80, 52), (112, 52)]
+    patches = []
+    for tile in range(4):
+        pairs = halves[:]
+        rng.shuffle(pairs)
+        for index, spot in enumerate(spots):
+            offsets = [(0, 0)] * slices
+            for j in range(3):
+                dx, dy = pairs[3 * index + j]
+                offsets[2 * j + 1] = (dx, dy) if rng.random() < 0.5 else (-dx, -dy)
+            patch = Patch(tile, spot, square_points(rng, 4, 0.4), offsets)
+            # noise rows of 4 to 6 toggled pixels reach every popcount bit
+            for k in range(1, 8):
+                if rng.random() < 0.5:
+                    row = rng.randrange(-4, 5)
+                    columns = rng.sample(range(-4, 5), rng.randrange(4, 7))
+                    patch.noise[k] = {(column, row) for column in columns}
+            if spot[1] == 52:
+                patch.absent.add(9)
+            patches.append(patch)
+
+        # a still patch over half-scale word 408 (tile 0), absent in slice 9
+        still = Patch(tile, (100, 100), square_points(rng, 4, 0.4), [(0, 0)] * slices)
+        still.absent.add(9)
+        patches.append(still)
+
+    # MAX_DIST changes from slice to slice, so that each of its bits decides
+    # some probes.
+    limits = {2: 0x000C_7F03, 3: 0x0006_7F03, 4: 0x0009_7F03, 5: 0x0004_7F03,
+              6: 0x000A_7F03, 7: 0x0007_7F03, 8: 0x000C_7F03}
+    for k in range(slices):
+        pixels = []
+        for patch in patches:
+            pixels += patch.sensor(k)
+        pixels = list(dict.fromkeys(pixels))
+        probes = []
+        if k >= 2 and k != 9:
+            groups = [[patch.probe(k, rng) for patch in patches if patch.tile == tile
+                       and k not in patch.absent] for tile in range(4)]
+            probes = interleaved(groups)
+        if k in limits and case.engine.limits.max_distance != limits[k] >> 16:
+            case.settle(300)
+            case.write(model.MATCH_LIMITS, limits[k])
+        timed = []
+        if k >= 10:
+            # In slice 11 the second event of tile 1 in the sweep is a timed
+            # probe, which the writer must take within 6 cycles of the first.
+            # Slice 10 holds the same pixels, so that N stays.
+            pixels.append((156, 30))
+        if k == 11:
+            timed = [(156, 30), next(p for p in probes if model.owner(*p)[0] == 1)]
+            probes.remove(timed[1])
+        size = len(set(pixels) | set(probes)) + 1
+        if case.engine.current_n != size:
+            case.settle(300)
+            case.write(model.THRESHOLD, size)
+        if timed:
+            case.wait_rotation(case.engine.rotations)
+            case.delay(100)
+            case.event(*timed[0])
+            case.mark(MARK_MATCH_TIME)
+            case.event(*timed[1], gap=4, paced=True, await_rotation=False, spacing=4)
+            case.statistics(k - 1)
+        rest = [p for p in pixels if p not in set(timed)]
+        slice_with_probes(case, rest, probes, gap=40)
+        if k != 10:
+            case.statistics(k)
+    halo_word_slices(case)
+    left_out_word_slices(case)
+    case.final_checks()
+    return case
+
+
+def halo_word_slices(case):
+    """Halo word 328 of tiles 0 and 1 written early in every sweep.
+
+    Each slice writes the word while the sweep has yet to reach it, so that
+    the first write of the slice must clear the word and every later write
+    must set only its bit. A probe just inside the tile reaches into the
+    word with its block and finds the texture unchanged.
+    """
+    rng = case.random
+    region = [(u, v) for v in range(120, 128) for u in range(104, 112) if rng.random() < 0.45]
+    word_pixels = [model.to_local(tile, u, v) for tile in (0, 1) for u, v in region]
+    probes = [model.to_local(0, 108, 119), model.to_local(1, 108, 119)]
+    renderings = []
+    for index in range(8):
+        extra = [model.to_local(tile, 20 + 2 * j, 90) for j in range(index % 3) for tile in (0, 1)]
+        renderings.append(word_pixels + extra)
+
+    def probes_of(index, pixels):
+        return probes if index >= 2 else []
+
+    fixed_slices(case, renderings, probes_of)
+
+
+def left_out_word_slices(case):
+    """Full-scale word 261 of tiles 0 and 1 filled in every other slice.
+
+    The slices that leave the word out start with events of both tiles, which
+    the sweep meets before it reaches the word. A probe in the middle of the
+    word in the slice after must find the word cleared and qualify at no
+    scale.
+    """
+    rng = case.random
+    region = [(u, v) for v in range(96, 104) for u in range(72, 80) if rng.random() < 0.45]
+    word_pixels = [model.to_local(tile, u, v) for tile in (0, 1) for u, v in region]
+    probes = [model.to_local(0, 76, 100), model.to_local(1, 76, 100)]
+    renderings = []
+    for index in range(9):
+        if index % 2 == 0:
+            renderings.append(list(word_pixels))
+        else:
+            renderings.append([model.to_local(tile, 20 + 2 * j, 90)
+                               for j in range(1 + index % 3) for tile in (0, 1)])
+
+    def probes_of(index, pixels):
+        return probes if index % 2 == 0 and index >= 2 else []
+
+    fixed_slices(case, renderings, probes_of)
+
+
+def case_ties():
+    case = Case("ties", "tie order in every quadrant and a word stalled in the engine", 111)
+    configure(case, 64, limits=0x000C_7F03)
+    case.reset_core()
+    rng = case.random
+    span = range(-9, 10)
+    vertical = [(i, j) for i in (-8, -4, 0, 4, 8) for j in span]
+    horizontal = [(i, j) for j in (-8, -4, 0, 4, 8) for i in span]
+    diagonal = [(i, j) for i in span for j in span if (i + j) % 3 == 0]
+    patches = []
+    for tile in range(4):
+        patches.append(Patch(tile, (30, 40), vertical, [(0, 0), (2, 0), (0, 0), (0, 0)]))
+        patches.append(Patch(tile, (80, 40), horizontal, [(0, 0), (0, 2), (0, 0), (0, 0)]))
+        patches.append(Patch(tile, (130, 40), diagonal, [(0, 0), (1, 0), (0, 0), (0, 0)]))
+    for k in range(4):
+        pixels = []
+        for patch in patches:
+            pixels += patch.sensor(k)
+        pixels = list(dict.fromkeys(pixels))
+        size = len(pixels) + 1
+        if case.engine.current_n != size:
+            case.settle(300)
+            case.write(model.THRESHOLD, size)
+        if k < 2:
+            slice_with_probes(case, pixels, [])
+            case.statistics(k)
+            continue
+        probes = interleaved([[patch.probe(k, rng, 0) for patch in patches if patch.tile == tile]
+                              for tile in range(4)])
+        stalled = []
+        if k == 3:
+            # Eight words of tile 3 with the stream stopped: one in the output
+            # register, four in the merge queue, two in the tile's output
+            # queue and the last held in the engine.
+            candidates = []
+            for patch in patches:
+                if patch.tile == 3:
+                    ox, oy = patch.origin(k)
+                    for i, j in sorted(patch.relative(k)):
+                        if abs(i) <= 3 and abs(j) <= 3:
+                            candidates.append(model.to_local(3, ox + i, oy + j))
+            stalled = [p for p in candidates if p not in probes and outcome_of(case, *p)][:8]
+            assert len(stalled) == 8
+        rest = [p for p in pixels if p not in set(probes) | set(stalled)]
+        rng.shuffle(rest)
+        case.burst(rest)
+        case.settle(150)
+        if stalled:
+            case.ready(READY_LOW)
+            for x, y in stalled:
+                case.probe(x, y)
+            case.delay(200)
+            case.ready(READY_HIGH)
+        for x, y in probes:
+            case.probe(x, y, gap=40, spacing=40)
+        case.close_slice()
+        case.statistics(k)
+    case.final_checks()
+    return case
+
+
+def case_statistics():
+    case = Case("statistics", "over a thousand matches in one slice and the mean distance", 121)
+    configure(case, 64)
+    case.reset_core()
+    rng = case.random
+
+    # One texture per tile, each moving at its own speed, so that the mean
+    # is a fraction and the divider runs with a divisor above 1,024.
+    velocities = [(1, 0), (-2, 1), (1, -3), (3, 2)]
+    points = [[(u, v) for v in range(24, 72) for u in range(30, 78) if rng.random() < 0.2]
+              for _ in range(4)]
+
+    def rendering(k):
+        pixels = []
+        for tile in range(4):
+            vx, vy = velocities[tile]
+            pixels += [model.to_local(tile, u + vx * k, v + vy * k) for u, v in points[tile]]
+        return list(dict.fromkeys(pixels))
+
+    for k in range(2):
+        pixels = rendering(k)
+        case.settle(300)
+        case.write(model.THRESHOLD, len(pixels))
+        rng.shuffle(pixels)
+        case.burst(pixels)
+        case.statistics(k)
+
+    # Every pixel of the slice again and again, one event each 10 sensor
+    # cycles, keeps every engine busy for 490 us.
+    pixels = rendering(2)
+    rng.shuffle(pixels)
+    events = 3900
+    case.settle(300)
+    case.write(model.THRESHOLD, events)
+    for index in range(events):
+        case.event(*pixels[index % len(pixels)], gap=9)
+    case.statistics(2)
+    case.final_checks()
+    return case
+
+
+def rotation_by_tile(case):
+    """Slices closed on an event of one tile only, after the 1,024-cycle minimum.
+
+    The closing pixel P of a slice has a companion one pixel to its right
+    in the slice before, and a probe at P in the slice after finds P in
+    its block only when P landed in its own slice.
+    """
+    case.settle(300)
+    case.write(model.THRESHOLD, 4)
+    count = 16
+
+    def closing(j):
+        tile = j % 4
+        return model.to_local(tile, 30 + 8 * (j // 4), 70)
+
+    def companion(j):
+        tile = j % 4
+        return model.to_local(tile, 31 + 8 * (j // 4), 70)
+
+    def quiet(j):
+        tile = (j + 2) % 4
+        return model.to_local(tile, 100 + 2 * j, 100)
+
+    for j in range(-1, count + 1):
+        first = closing(j - 1) if j > 0 else quiet(j + 1)
+        second = companion(j + 1) if j < count else quiet(j + 3)
+        case.event(*first, paced=True)
+        case.event(*second, paced=True)
+        case.event(*quiet(j), paced=True)
+        last = closing(j) if 0 <= j < count else quiet(j + 5)
+        case.event(*last, gap=700, paced=True)
+
+
 CASES = (case_smoke, case_workload, case_match, case_halo, case_burst, case_backpressure,
-         case_rotation, case_adaptive, case_traffic)
+         case_rotation, case_adaptive, case_traffic, case_texture, case_ties, case_statistics)
 
 
 def main():

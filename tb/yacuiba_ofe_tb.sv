@@ -45,6 +45,7 @@ module yacuiba_ofe_tb;
     localparam logic [3:0] OP_WAIT_ROTATION = 4'h7;
     localparam logic [3:0] OP_DELAY         = 4'h8;
     localparam logic [3:0] OP_RESET         = 4'h9;
+    localparam logic [3:0] OP_STATISTICS    = 4'hA;
     localparam logic [3:0] OP_END           = 4'hF;
 
     localparam int MARK_MATCH_TIME = 1;
@@ -65,11 +66,12 @@ module yacuiba_ofe_tb;
     localparam int UNQUALIFIED_OPTIONAL    = 6;
     localparam int END_OF_LIST             = 15;
 
-    localparam int STIMULUS_DEPTH = 8192;
-    localparam int EXPECTED_DEPTH = 4096;
+    localparam int STIMULUS_DEPTH = 16384;
+    localparam int EXPECTED_DEPTH = 16384;
 
     // Section 11 of the specification fixes C; the ports do not show it.
     localparam int CANDIDATE_COLUMNS = 4;
+    localparam int MATCH_LIMIT       = 700 / CANDIDATE_COLUMNS;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -499,6 +501,22 @@ module yacuiba_ofe_tb;
 
     longint      word_cycles [$];
 
+    // matches and distance sums of the words seen, by sequence and tile
+    int          slice_matches  [8][4];
+    int          slice_distance [8];
+    logic [31:0] last_mean = '0;
+
+    function automatic void clear_slice_statistics();
+        for (int sequence_index = 0; sequence_index < 8; sequence_index++) begin
+            slice_distance[sequence_index] = 0;
+            for (int tile = 0; tile < 4; tile++) slice_matches[sequence_index][tile] = 0;
+        end
+    endfunction
+
+    function automatic int magnitude(input logic [5:0] value);
+        return value[5] ? int'(-$signed(value)) : int'(value);
+    endfunction
+
     always @(posedge core_clk) begin
         #1;
         case (ready_override >= 0 ? ready_override : ready_mode)
@@ -540,9 +558,15 @@ module yacuiba_ofe_tb;
         last_word_time = $realtime;
         word_cycles.push_back(core_cycle);
         stamp = int'(word[28:15]);
+        if (!$isunknown(word)) begin
+            slice_matches[word[14:12]][word[63:62]]++;
+            slice_distance[word[14:12]] += magnitude(word[11:6]) + magnitude(word[5:0]);
+        end
         if (probe_stamp == stamp) begin
             cycles = int'($ceil(($realtime - probe_time) / core_period));
             $display("match time %0d core cycles for timestamp %0d", cycles, stamp);
+            if (cycles > MATCH_LIMIT)
+                fail($sformatf("match time %0d core cycles above %0d", cycles, MATCH_LIMIT));
             if (cycles > match_cycles) match_cycles = cycles;
             probe_stamp = -1;
             probes_done++;
@@ -725,6 +749,45 @@ module yacuiba_ofe_tb;
             fail($sformatf("UNQUALIFIED_COUNT %0d outside %0d to %0d", unqualified, low, high));
     endtask
 
+    // The statistics of a closed slice must agree with the words of that
+    // slice on the stream, whatever the number of matches.
+    task automatic check_slice_statistics(input int sequence_index);
+        int          tile_count [4];
+        int          total;
+        logic [31:0] expected_mean;
+        logic [31:0] pair;
+        logic [31:0] mean;
+        total = 0;
+        for (int tile = 0; tile < 4; tile++) begin
+            tile_count[tile] = slice_matches[sequence_index][tile] > 2047 ? 2047
+                                                                     : slice_matches[sequence_index][tile];
+            total += tile_count[tile];
+        end
+        read_register(TILE_MATCHES_01, pair);
+        if (pair !== {5'd0, 11'(tile_count[1]), 5'd0, 11'(tile_count[0])})
+            fail($sformatf("TILE_MATCHES_01 0x%08h, the stream has %0d and %0d words of sequence %0d",
+                           pair, tile_count[0], tile_count[1], sequence_index));
+        read_register(TILE_MATCHES_23, pair);
+        if (pair !== {5'd0, 11'(tile_count[3]), 5'd0, 11'(tile_count[2])})
+            fail($sformatf("TILE_MATCHES_23 0x%08h, the stream has %0d and %0d words of sequence %0d",
+                           pair, tile_count[2], tile_count[3], sequence_index));
+        expected_mean = last_mean;
+        if (total > 0) begin
+            expected_mean = 32'(16 * slice_distance[sequence_index] / total);
+            if (expected_mean > 1023) expected_mean = 1023;
+        end
+        read_register(MEAN_DISTANCE, mean);
+        $display("slice statistics of sequence %0d: matches %0d %0d %0d %0d, distance %0d, mean %0d",
+                 sequence_index, tile_count[0], tile_count[1], tile_count[2], tile_count[3],
+                 slice_distance[sequence_index], mean);
+        if (mean !== expected_mean)
+            fail($sformatf("MEAN_DISTANCE %0d, the stream gives %0d over %0d words", mean,
+                           expected_mean, total));
+        last_mean = mean;
+        slice_distance[sequence_index] = 0;
+        for (int tile = 0; tile < 4; tile++) slice_matches[sequence_index][tile] = 0;
+    endtask
+
     task automatic run_case(input string name);
         logic [63:0] operation;
         logic [1:0]  response;
@@ -732,6 +795,7 @@ module yacuiba_ofe_tb;
         phase = name;
         load_case(name);
         words_received = 0;
+        clear_slice_statistics();
         check_words = 1'b1;
         for (index = 0; index < STIMULUS_DEPTH; index++) begin
             operation = stimulus[index];
@@ -773,7 +837,10 @@ module yacuiba_ofe_tb;
                 OP_RESET: begin
                     if (!skip_case_reset) core_reset_pulse(30);
                     words_received = 0;
+                    clear_slice_statistics();
+                    last_mean = '0;
                 end
+                OP_STATISTICS: if (case_checks) check_slice_statistics(int'(operation[2:0]));
                 OP_END: break;
                 default: fail($sformatf("unknown operation %h", operation));
             endcase
@@ -1043,6 +1110,37 @@ module yacuiba_ofe_tb;
         write_register(THRESHOLD, 32'h0000_0800);
     endtask
 
+    // A read presented with the release of axil_rst_n is taken on the first
+    // edge after the two-stage synchronizer has released: its first stage
+    // rises on edge 1, its second on edge 2, and arready on edge 3.
+    task automatic test_reset_release();
+        int edges;
+        phase = "axil reset release";
+        for (int trial = 0; trial < 2; trial++) begin
+            axil_acquire();
+            @(posedge axil_clk);
+            #1;
+            axil_rst_n = 1'b0;
+            repeat (8) @(posedge axil_clk);
+            #1;
+            axil_rst_n     = 1'b1;
+            s_axil_araddr  = trial == 0 ? THRESHOLD : MATCH_LIMITS;
+            s_axil_arvalid = 1'b1;
+            edges = 0;
+            do begin
+                @(posedge axil_clk);
+                edges++;
+            end while (seen_arready !== 1'b1 && edges < 20);
+            #1;
+            s_axil_arvalid = 1'b0;
+            do @(posedge axil_clk); while (seen_rvalid !== 1'b1);
+            axil_release();
+            if (edges != 4)
+                fail($sformatf("read after the axil reset taken by edge %0d, expected edge 3", edges - 1));
+            check_reset_values();
+        end
+    endtask
+
     // Each clear is written at a random point of a random word stream; the
     // counter read afterwards must equal the words after one fixed point of
     // the clear and before one fixed point of the read in every trial.
@@ -1097,6 +1195,7 @@ module yacuiba_ofe_tb;
         reset_all();
         test_register_map();
         test_handshakes();
+        test_reset_release();
 
         // clears against a running word stream
         phase = "counters";
@@ -1443,6 +1542,11 @@ module yacuiba_ofe_tb;
             "backpressure": run_case("backpressure");
             "rotation":     run_case("rotation");
             "adaptive":     run_case("adaptive");
+            "texture": begin
+                run_case("texture");
+                run_case("ties");
+            end
+            "statistics":   run_case("statistics");
             "axil":         test_axil();
             "reset_alone":  test_reset_alone();
             "reset_fifo":   test_reset_fifo();
