@@ -241,6 +241,7 @@ early: early-tile early-top
 .PHONY: function-tile function-top early-tile early-top early
 
 include tests/scan/scan.mk tests/reset/reset.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Continuous integration
@@ -273,6 +274,6 @@ ci:
 all: synth-tile synth-top sdc-tile sdc-top $(PHYSICAL_RESULTS) equivalence-tile
 
 clean:
-	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset
+	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff
 
 .PHONY: all clean

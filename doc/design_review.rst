@@ -30,9 +30,9 @@ DR-2   high      Ports registered on both sides form a 4-cycle   ``evt_`` and ``
                  low overruns a skid register                                                                    ``test=backpressure``: long
                                                                                                                  ``m_axis_tready`` low, every word
                                                                                                                  accounted for
-DR-3   high      Each upper macro channel carried about 210      Write data decoded in each channel from         tile global route with no
-                 signals through a 60 um mouth with 192 tracks   address, bit index and kind (about 20           overflow at the channel mouths
-                                                                 signals); 100 um channels                       (layout run, not yet routed)
+DR-3   high      Each upper macro channel carried about 210      Write data decoded in each channel from         tile global route, run 006: 0, 1
+                 signals through a 60 um mouth with 192 tracks   address, bit index and kind (about 20           and 20 overflowing gcells at the
+                                                                 signals); 100 um channels                       three mouths, all with free tracks
 DR-4   medium    An event's half-scale write just after a        The write kind follows the state of the macro   bench ``test=rotation``: the last
                  rotation meets a cleared flag and sweep         written; tail writes to a macro that left the   events before each rotation at
                  pointer 0, writes the whole word of the old     accumulating role are bit writes and never      every offset, both slices checked
@@ -51,17 +51,16 @@ DR-7   medium    Counters on ``axil_clk`` count 100 core-rate    Status counters
 DR-8   medium    ``axil_rst_n`` while N is clamped mixes old     Configuration registers reset synchronously     bench ``test=reset_alone``:
                  and reset bounds; a configuration flop can go   at an ``axil_clk`` edge                         ``axil_rst_n`` alone in mid-traffic
                  metastable
-DR-9   medium    Macro input hold of 1.05 ns needs 0.8 ns of     Macros clocked with the registers; about two    routed hold at both corners and the
-                 early macro clock, beyond the 0.6 ns skew       delay cells on each macro input                 hold-buffer area script (layout
-                 limit                                                                                           run, not yet routed)
+DR-9   medium    Macro input hold of 1.05 ns needs 0.8 ns of     Macros clocked with the registers; about two    tile sign-off, run 008: hold met
+                 early macro clock, beyond the 0.6 ns skew       delay cells on each macro input                 at both corners, hold cells 6.5%
+                 limit                                                                                           of cell area
 DR-10  medium    The FIFO at the spine's west end overlaps the   FIFO in the pin-free middle of a 360 um spine   top floorplan and placement
                  pin groups of tiles 0 and 2                                                                     picture and the floorplan check
-DR-11  medium    An outline sized at 52% from synthesis area     Outline sized from the expected final area      utilization in the floorplan check
-                 ends at 56 to 59% after the tree and repair                                                     on the placed tile; re-derived on
-                                                                                                                 the first routed tile
-DR-12  medium    An anti-diagonal edge moving (1, 1) reports     Tie keys in sensor orientation from             bench ``test=halo``: the same
-                 (2, 0) in tile 0 and (0, 2) in tile 2           ``tile_id``                                     motion in all four quadrants gives
-                                                                                                                 the same stream word fields
+DR-11  medium    An outline sized at 52% from synthesis area     Outline sized from the expected final area      layout check on the routed tile,
+                 ends at 56 to 59% after the tree and repair                                                     run 009: 51.4%
+DR-12  medium    An anti-diagonal edge moving (1, 1) reports     Tie keys in sensor orientation from             bench ``test=halo`` and
+                 (2, 0) in tile 0 and (0, 2) in tile 2           ``tile_id``                                     ``test=ties``: one motion gives
+                                                                                                                 the same fields in every quadrant
 =====  ========  ==============================================  ==============================================  ==================================
 
 2. Findings of the second review

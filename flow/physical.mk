@@ -184,6 +184,7 @@ endef
 $(eval $(call picture,ofe_tile,4_place,placed,))
 $(eval $(call picture,ofe_tile,6_route,routed,))
 $(eval $(call picture,yacuiba_ofe,4_place,placed,$(TILE_VIEW_DIR)/ofe_tile.lef))
+$(eval $(call picture,yacuiba_ofe,6_route,routed,$(TILE_VIEW_DIR)/ofe_tile.lef))
 
 # The H-tree is drawn with rulers, which only the viewer's window offers. A
 # script that stops leaves the window open, hence the time limit.
@@ -194,7 +195,8 @@ $(IMAGE_DIR)/yacuiba_ofe_clock.png: $(BUILD)/yacuiba_ofe/5_htree.def flow/script
 	    || { tail -20 $(BUILD)/yacuiba_ofe/picture_clock.log; exit 1; }
 	$(PICTURE_PALETTE) $@ -colors 64 PNG8:$@
 
-pictures: $(IMAGE_DIR)/ofe_tile_placed.png $(IMAGE_DIR)/yacuiba_ofe_placed.png
+pictures: $(IMAGE_DIR)/ofe_tile_placed.png $(IMAGE_DIR)/yacuiba_ofe_placed.png \
+          $(IMAGE_DIR)/ofe_tile_routed.png $(IMAGE_DIR)/yacuiba_ofe_routed.png
 
 .PHONY: pictures
 

@@ -31,6 +31,10 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 006  working tree        ``ofe_tile``  route          +0.10     0         +0.08     14        0    351,132 (C=4)
 007  working tree        ``ofe_tile``  sign-off       +0.18     0         +0.10     14        0    351,132 (C=4)
 008  working tree        ``ofe_tile``  sign-off       +0.16     0         +0.10     104       0    358,662 (C=4)
+009  working tree        both          flat timing    +0.55     0         -0.01     -         -    -
+010  working tree        both          mutants        -         -         -         -         -    -
+011  working tree        top           sign-off       +0.93     0         +0.11     6         0    261,260
+011  working tree        both          flat timing    +0.55     0         +0.10     -         -    -
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -46,4 +50,7 @@ Run    Record                                      Decision
 006    ``006_tile_hold_margin.rst``                hold margin 0.20 ns after the tree, 0.10 on global routes
 007    ``007_tile_first_signoff.rst``              SRAM data inputs over their slew limit after routing
 008    ``008_tile_macro_feeds.rst``                buffers under the SRAM pins and behind their drivers
+009    ``009_flat_timing.rst``                     both levels timed flat; stream output 11 ps short of hold
+010    ``010_mutants_answered.rst``                texture, ties and statistics runs; both mutant bars met
+011    ``011_top_signoff.rst``                     top hold margin 0.20 ns; both levels signed off
 =====  ==========================================  =====================================================

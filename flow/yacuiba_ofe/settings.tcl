@@ -147,7 +147,7 @@ set cts_cluster_size        8
 set cts_cluster_diameter    100.0
 set cts_max_skew            0.15
 set setup_margin            0.10
-set hold_margin             0.10
+set hold_margin             0.20
 
 # ----------------------------------------------------------------------------
 # Routing
