@@ -35,6 +35,7 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 010  working tree        both          mutants        -         -         -         -         -    -
 011  working tree        top           sign-off       +0.93     0         +0.11     6         0    261,260
 011  working tree        both          flat timing    +0.55     0         +0.10     -         -    -
+012  ``fbad4a4``         both          sign-off       +0.16     0         +0.10     -         0    358,662 (tile)
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -53,4 +54,5 @@ Run    Record                                      Decision
 009    ``009_flat_timing.rst``                     both levels timed flat; stream output 11 ps short of hold
 010    ``010_mutants_answered.rst``                texture, ties and statistics runs; both mutant bars met
 011    ``011_top_signoff.rst``                     top hold margin 0.20 ns; both levels signed off
+012    ``012_make_signoff.rst``                    clean rebuild and SIGNOFF PASS at both levels; design signed off
 =====  ==========================================  =====================================================
