@@ -704,6 +704,17 @@ with its divider (304). The planned figure of section 1 was an estimate without 
 so the gap can't be traced to one unit. Nothing is padded. The engine totals 4 x 15,110 + 7,413,
 about 67,850 cells against the planned 71,000.
 
+The planned size is held by this section and by the outline, not by the
+sign-off limits. The sign-off command's cell limit of each level is a ceiling
+on the synthesized count, set at twice the level's estimate (30,000 for the
+tile, 22,000 for the top), because synthesis settings alone move the count by
+about half. The outline is held to the size instead. The tile's die area must
+lie between 1,545,000 and 1,610,000 um2, which is the 3:2 outline at 52%
+utilization, plus or minus one point, at the routed cell and macro area, and
+the top's die area must not exceed 8,000,000 um2 (four tiles, the spine, one
+channel and the die margin). Both figures are goals of the sign-off limits
+and are read from each routed layout.
+
 The tile outline follows section 7.1 with the area of the C = 4 netlist:
 ((256,353 + 41,775 of scan) x 1.2 + 13,000 + 450,307) / 0.52 = 1,578,962 um2,
 built as a core of 1,539.4 x 1,028.2 um (3:2) in a die of 1,549.0 x

@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+min = 1545000.0
+max = 1610000.0

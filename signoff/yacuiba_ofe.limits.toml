@@ -70,3 +70,7 @@ max = 700.0
 figure = "bench_candidate_columns"
 min = 4.0
 max = 7.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8000000.0
