@@ -54,6 +54,12 @@ foreach parameter $env(SYNTH_PARAMETERS) {
 }
 read_rtl -top $top {*}$read_options {*}$env(SYNTH_FILES)
 
+# Kept modules are built alone, and the flat netlist names their cells by
+# the instance path, so the floorplan can fence them
+foreach module $env(SYNTH_KEPT_MODULES) {
+    set_keep_hierarchy $module
+}
+
 # Constant, equal and complementary registers stay as written, so that the
 # netlist pairs register by register with the RTL.
 set_register_policy keep
@@ -73,4 +79,4 @@ report_cell_usage                   > $output_dir/cells.rpt
 report_estimate -path_count 4       > $output_dir/estimate.rpt
 report_checks -path_count 20        > $output_dir/paths.rpt
 write_register_record               $output_dir/registers.tsv
-write_netlist                       $output_dir/$top.v
+write_netlist -flat -paths           $output_dir/$top.v
