@@ -68,26 +68,32 @@ FORCE:
 TILE_NETLIST := $(BUILD)/ofe_tile/synth/ofe_tile.v
 TOP_NETLIST  := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v
 
-# synthesis LEVEL FILES MACROS BLACKBOXES: environment of one synthesis run
+# Each macro channel is built as a unit of its own, so that every channel
+# keeps its own write decode, which the floorplan fences under the macro.
+# Synthesis otherwise shares one decoder between the three macros, far from
+# all of them.
+TILE_KEPT_MODULES := tile_slice_channel
+
+# synthesis LEVEL FILES MACROS BLACKBOXES KEPT_MODULES: environment of one synthesis run
 synthesis = SYNTH_TOP=$(1) SYNTH_OUTPUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(2)" \
-            SYNTH_MACROS="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_PARAMETERS="" \
+            SYNTH_MACROS="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_KEPT_MODULES="$(5)" SYNTH_PARAMETERS="" \
             SYNTH_SDC=constraints/$(1)/func.sdc THREADS=$(THREADS)
 
 $(eval $(call content_stamp,synth-tile,$(TILE_FILES) $(SYNTH_SCRIPT) constraints/ofe_tile/func.sdc,\
-    $(SYNTH_VERSION) $(TILE_MACROS)))
+    $(SYNTH_VERSION) $(TILE_MACROS) $(TILE_KEPT_MODULES)))
 $(eval $(call content_stamp,synth-top,$(TOP_SYNTH_FILES) $(SYNTH_SCRIPT) constraints/yacuiba_ofe/func.sdc,\
     $(SYNTH_VERSION) $(TOP_MACROS) ofe_tile))
 
 # A constraint that names nothing stops the run.
 define run_synthesis
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(call synthesis,$(1),$(2),$(3),$(4)) $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	$(call synthesis,$(1),$(2),$(3),$(4),$(5)) $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_log_check,$(@D)/synth.log) || { rm -f $@; exit 1; }
 endef
 
 $(TILE_NETLIST): $(STAMPS)/synth-tile.sha256
-	$(call run_synthesis,ofe_tile,$(TILE_FILES),$(TILE_MACROS),)
+	$(call run_synthesis,ofe_tile,$(TILE_FILES),$(TILE_MACROS),,$(TILE_KEPT_MODULES))
 
 $(TOP_NETLIST): $(STAMPS)/synth-top.sha256
 	$(call run_synthesis,yacuiba_ofe,$(TOP_SYNTH_FILES),$(TOP_MACROS),ofe_tile)

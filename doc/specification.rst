@@ -549,6 +549,14 @@ east mouth or on Metal5 over the macros. The Hamming array, fetcher and
 selector fill the east region. The input queue and slice writer sit under the
 column, near the ``evt_`` pins.
 
+Synthesis builds the channel module as a unit of its own, so that each
+channel keeps its own write decode and the floorplan can fence it with the
+capture registers. Built flat, the three decoders merged into one, which sat
+by the slice writer and sent about 110 signals through each mouth. The
+keep-out round each macro is 10 um, widened to 30 um on the east side, where
+the channel signals turn along the column. The die margin west of the column
+is closed to signals, since it holds only 10 tracks past each macro.
+
 The tile's port pins occupy the central 600 um of the south edge, in the order
 ``evt_``, strap, reset and scan, ``core_clk`` at the centre, ``rot_``,
 ``flow_``, ``cfg_``. This keeps the wide port wires clear of the macro channels,
@@ -696,6 +704,11 @@ cells per tile (0.7% over). The block fetcher (about 5,600 cells at C = 7),
 the slice writer with its 465 flags (about 3,000) and the compare tree do not
 shrink with C, and each column costs about 560 cells. At C = 4 a scale takes 2
 passes of 9 cycles, so a match takes about 75 cycles against the limit of 175.
+
+The counts above are of the flat netlist of run 001. The netlist that the
+layout takes keeps every register as written and builds the channel module
+alone, with one write decode for each macro (section 7.1). At C = 4 it has
+16,330 cells (15,768 built flat), of which 2,797 are registers.
 
 The top's own logic synthesizes to 7,413 cells (7,074 without buffers and
 ties, 2,487 flops), 3,600 below the planned 11,000. Its largest parts are the

@@ -176,19 +176,7 @@ set fed_area [cell_area]
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-# Repair cells that belong to a macro's module join its channel fence
-if {$floorplan_style eq "partition"} {
-    set index 0
-    foreach inst [macro_instances] {
-        set group [$block findGroup "channel_$index"]
-        foreach member [channel_members $inst] {
-            if {[$member getGroup] eq "NULL"} {
-                $group addInst $member
-            }
-        }
-        incr index
-    }
-}
+join_channel_fences
 
 global_connect
 detailed_placement

@@ -112,3 +112,23 @@ proc channel_members {inst} {
     }
     return $result
 }
+
+# Cells that repair adds for a macro's module join its channel fence, since
+# detailed placement otherwise puts them outside it
+proc join_channel_fences {} {
+    global floorplan_style
+    if {$floorplan_style ne "partition"} {
+        return
+    }
+    set block [ord::get_db_block]
+    set index 0
+    foreach inst [macro_instances] {
+        set group [$block findGroup "channel_$index"]
+        foreach member [channel_members $inst] {
+            if {[$member getGroup] eq "NULL"} {
+                $group addInst $member
+            }
+        }
+        incr index
+    }
+}

@@ -35,19 +35,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 global_connect
 
-# Tie cells that repair split off for a macro's pins join its channel fence
-if {$floorplan_style eq "partition"} {
-    set index 0
-    foreach inst [macro_instances] {
-        set group [$block findGroup "channel_$index"]
-        foreach member [channel_members $inst] {
-            if {[$member getGroup] eq "NULL"} {
-                $group addInst $member
-            }
-        }
-        incr index
-    }
-}
+join_channel_fences
 
 detailed_placement
 check_placement -verbose

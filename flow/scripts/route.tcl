@@ -47,6 +47,22 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The die margin beside the macro column is closed to signals, since every
+# channel signal is meant to leave by its channel's east mouth, and the
+# margin holds only 10 tracks past each macro
+set die           [$block getDieArea]
+set column_bottom [$die yMax]
+set column_west   [$die xMax]
+foreach inst [macro_instances] {
+    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+    set column_west   [expr {min($column_west, [[$inst getBBox] xMin])}]
+}
+foreach layer $track_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$die xMin] $column_bottom $column_west [$die yMax]
+}
+
+file delete $build_dir/6_route_congestion.rpt
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
@@ -65,7 +81,9 @@ unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $route_hold_margin
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+join_channel_fences
 detailed_placement
+file delete $build_dir/6_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -86,9 +104,13 @@ foreach inst [macro_instances] {
         [expr {[$box xMax] + round($macro_channel * $dbu)}] [$box yMin]]
 }
 
-set file [open $build_dir/6_route_congestion.rpt]
-set report [read $file]
-close $file
+# The router writes the report only where a route overflows
+set report ""
+if {[file exists $build_dir/6_route_congestion.rpt]} {
+    set file [open $build_dir/6_route_congestion.rpt]
+    set report [read $file]
+    close $file
+}
 foreach mouth $mouths {
     lassign $mouth name x1 y1 x2 y2
     set overflow 0
@@ -101,6 +123,14 @@ foreach mouth $mouths {
     }
     puts [format "Channel mouth  %-40s  %d gcells with overflow" $name $overflow]
 }
+
+# Detailed routing starts only from global routes without overflow, which
+# leaves the adjusted tracks free for a later metal-only change
+set overflowing [llength [regexp -all -inline {violation type:} $report]]
+if {$overflowing > 0} {
+    error "global route leaves $overflowing gcells with overflow, see $build_dir/6_route_congestion.rpt"
+}
+puts "Global route  no overflow"
 
 # ----------------------------------------------------------------------------
 # Antennas
