@@ -79,7 +79,7 @@ synthesis = SYNTH_TOP=$(1) SYNTH_OUTPUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(2)" \
             SYNTH_MACROS="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_KEPT_MODULES="$(5)" SYNTH_PARAMETERS="" \
             SYNTH_SDC=constraints/$(1)/func.sdc THREADS=$(THREADS)
 
-$(eval $(call content_stamp,synth-tile,$(TILE_FILES) $(SYNTH_SCRIPT) constraints/ofe_tile/func.sdc,\
+$(eval $(call content_stamp,synth-tile,$(TILE_FILES) $(SYNTH_SCRIPT) constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc,\
     $(SYNTH_VERSION) $(TILE_MACROS) $(TILE_KEPT_MODULES)))
 $(eval $(call content_stamp,synth-top,$(TOP_SYNTH_FILES) $(SYNTH_SCRIPT) constraints/yacuiba_ofe/func.sdc,\
     $(SYNTH_VERSION) $(TOP_MACROS) ofe_tile))
@@ -112,7 +112,7 @@ synth-top: $(TOP_NETLIST)
 # a delay fails the check.
 # sdc_check LEVEL MODE NETLISTS MACROS
 define sdc_check
-$$(eval $$(call content_stamp,sdc-$(1)-$(2),$(3) constraints/$(1)/$(2).sdc tools/check_sdc.tcl,$(PNR_VERSION) $(4)))
+$$(eval $$(call content_stamp,sdc-$(1)-$(2),$(3) constraints/$(1)/$(2).sdc $(wildcard constraints/$(1)/budget.sdc) tools/check_sdc.tcl,$(PNR_VERSION) $(4)))
 
 $(BUILD)/$(1)/sdc/$(2).log: $(STAMPS)/sdc-$(1)-$(2).sha256
 	@mkdir -p $$(@D)

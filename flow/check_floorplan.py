@@ -61,11 +61,46 @@ def setting_pairs(settings, name):
 
 
 # ============================================================================
+# Pin order
+# ============================================================================
+
+def read_pin_order(path):
+    entries = []
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            port, edge, order, layer, offset = words
+            entries.append({"port": port, "edge": edge, "order": int(order), "layer": layer, "offset": float(offset)})
+    return entries
+
+
+def edge_entries(entries, edge):
+    return sorted((entry for entry in entries if entry["edge"] == edge), key=lambda entry: entry["order"])
+
+
+# Pin centre of an entry on an outline of the given size, in the level's own frame
+def edge_point(entry, width, height):
+    return {"south": (entry["offset"], 0.0), "north": (entry["offset"], height),
+            "west": (0.0, entry["offset"]), "east": (width, entry["offset"])}[entry["edge"]]
+
+
+def placed_point(point, orientation, location, size):
+    x, y = point
+    if orientation in ("S", "FN"):
+        x = size[0] - x
+    if orientation in ("S", "FS"):
+        y = size[1] - y
+    return location[0] + x, location[1] + y
+
+
+# ============================================================================
 # LEF and DEF
 # ============================================================================
 
 def read_lef(path, masters):
-    name = pin = None
+    name = pin = layer = None
     with open(path) as file:
         for line in file:
             words = line.split()
@@ -85,8 +120,11 @@ def read_lef(path, masters):
                 masters[name]["pins"][pin] = {"direction": "INPUT", "rects": []}
             elif words[0] == "DIRECTION" and pin:
                 masters[name]["pins"][pin]["direction"] = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
             elif words[0] == "RECT" and pin:
                 masters[name]["pins"][pin]["rects"].append(tuple(float(value) for value in words[1:5]))
+                masters[name]["pins"][pin].setdefault("layers", []).append(layer)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -151,17 +189,6 @@ def read_def(path):
 
 def bit_name(name):
     return name.replace("\\[", "[").replace("\\]", "]")
-
-
-def port_bits(pins, names):
-    result = []
-    for name in names:
-        bits = [pin for pin in pins if pin == name or re.fullmatch(re.escape(name) + r"\[\d+\]", pin)]
-        bits.sort(key=lambda pin: int(re.search(r"\[(\d+)\]$", pin).group(1)) if "[" in pin else 0)
-        if not bits:
-            bits = [f"{name} (missing)"]
-        result.extend(bits)
-    return result
 
 
 def box(design, masters, name):
@@ -306,21 +333,38 @@ def layer_range(text):
     return LAYER_ORDER[LAYER_ORDER.index(low):LAYER_ORDER.index(high) + 1]
 
 
-def check_edge_pins(design, report, edge, names, settings, low, high):
+def check_edge_pins(design, report, edge, entries, low, high):
     die = design["die"]
-    pins = port_bits(design["pins"], names)
-    layer = setting(settings, "pin_layer_horizontal")
+    entries = edge_entries(entries, edge)
+    pins = [entry["port"] for entry in entries]
     missing = [pin for pin in pins if pin not in design["pins"] or design["pins"][pin]["location"] is None]
-    report.check(f"{edge} pins present", not missing, f"{len(pins) - len(missing)} of {len(pins)}")
-    placed = [pin for pin in pins if pin not in missing]
-    x_edge = die[0] if edge == "west" else die[2]
-    on_edge = [pin for pin in placed if abs(design["pins"][pin]["location"][0] - x_edge) < 2.0
-               and low <= design["pins"][pin]["location"][1] <= high
-               and design["pins"][pin]["layers"] == [layer]]
+    report.check(f"{edge} pins present", bool(pins) and not missing, f"{len(pins) - len(missing)} of {len(pins)}")
+    placed = [entry for entry in entries if entry["port"] not in missing]
+    along = 0 if edge in ("south", "north") else 1
+    edge_line = {"south": die[1], "north": die[3], "west": die[0], "east": die[2]}[edge]
+    on_edge = [entry for entry in placed
+               if abs(design["pins"][entry["port"]]["location"][1 - along] - edge_line) < 2.0
+               and abs(design["pins"][entry["port"]]["location"][along] - die[along] - entry["offset"]) < TOLERANCE
+               and low <= design["pins"][entry["port"]]["location"][along] <= high
+               and design["pins"][entry["port"]]["layers"] == [entry["layer"]]]
     report.check(f"{edge} pins placed", len(on_edge) == len(placed),
-                 f"{len(on_edge)} on {layer} at the {edge} edge between {low:.0f} and {high:.0f} um")
-    ordered = sorted(placed, key=lambda pin: design["pins"][pin]["location"][1])
-    report.check(f"{edge} pin order", ordered == placed, "south to north as listed")
+                 f"{len(on_edge)} of {len(placed)} at the pin order's offset and layer, between {low:.0f} and {high:.0f} um")
+    ordered = sorted(placed, key=lambda entry: design["pins"][entry["port"]]["location"][along])
+    report.check(f"{edge} pin order", ordered == placed, f"{'west to east' if along == 0 else 'south to north'} as listed")
+    return [entry["port"] for entry in on_edge]
+
+
+# Every signal port has one entry in the pin order, and every entry a port
+def check_pin_order_ports(design, report, entries, path):
+    ports = {name for name, view in design["pins"].items() if view["use"] == "SIGNAL"}
+    listed = [entry["port"] for entry in entries]
+    twice = sorted({port for port in listed if listed.count(port) > 1})
+    unlisted = sorted(ports - set(listed))
+    unknown = sorted(set(listed) - ports)
+    report.check("pin order complete", not twice and not unlisted and not unknown,
+                 f"{len(listed)} entries in {path} for {len(ports)} ports"
+                 + (f", twice {twice[:3]}" if twice else "") + (f", unlisted {unlisted[:3]}" if unlisted else "")
+                 + (f", no port {unknown[:3]}" if unknown else ""))
 
 
 def check_partition(design, masters, settings, report):
@@ -368,34 +412,25 @@ def check_partition(design, masters, settings, report):
         report.check(f"channel of {bit_name(prefix[:-1])}", bool(members) and not outside,
                      f"{len(members) - len(outside)} of {len(members)} cells in the channel")
 
-    # south pins
-    west = port_bits(design["pins"], settings["south_pins_west"])
-    centre = port_bits(design["pins"], settings["south_pin_centre"])
-    east = port_bits(design["pins"], settings["south_pins_east"])
-    expected = west + centre + east
-    missing = [pin for pin in expected if pin not in design["pins"] or design["pins"][pin]["location"] is None]
-    report.check("south pins present", not missing, f"{len(expected) - len(missing)} of {len(expected)}")
-    placed = [pin for pin in expected if pin not in missing]
-    vertical = setting(settings, "pin_layer_vertical")
-    on_edge = [pin for pin in placed if design["pins"][pin]["location"][1] - die[1] < 2.0
-               and design["pins"][pin]["layers"] == [vertical]]
-    report.check("south pins placed", len(on_edge) == len(placed), f"{len(on_edge)} on {vertical} at the south edge")
-    ordered = sorted(placed, key=lambda pin: design["pins"][pin]["location"][0])
-    report.check("south pin order", ordered == placed, "west to east as listed")
+    # pins as the pin order fixes them
+    path = setting(settings, "pin_order_file")
+    entries = read_pin_order(path)
+    check_pin_order_ports(design, report, entries, path)
     middle = (die[0] + die[2]) / 2
     span = float(setting(settings, "south_pin_span"))
+    placed = check_edge_pins(design, report, "south", entries, middle - span / 2, middle + span / 2)
     xs = [design["pins"][pin]["location"][0] for pin in placed]
     report.check("south pin span", bool(xs) and min(xs) >= middle - span / 2 and max(xs) <= middle + span / 2,
                  f"{min(xs, default=0):.1f} to {max(xs, default=0):.1f} um, centre {middle:.1f}, span {span:.0f}")
-    clock = centre[0]
-    clock_x = design["pins"].get(clock, {}).get("location", (0, 0))[0] if clock in design["pins"] else None
+    clock = setting(settings, "south_pin_centre")
+    clock_x = design["pins"][clock]["location"][0] if clock in design["pins"] and design["pins"][clock]["location"] else None
     report.check("clock pin at centre", clock_x is not None and abs(clock_x - middle) < 5.0,
                  f"{clock} at {clock_x} um" if clock_x is not None else f"{clock} missing")
 
     # side pins at their south ends
     quarter = die[1] + (die[3] - die[1]) / 4
-    check_edge_pins(design, report, "west", settings["west_pins"], settings, core[1], quarter)
-    check_edge_pins(design, report, "east", settings["east_pins"], settings, core[1], quarter)
+    check_edge_pins(design, report, "west", entries, core[1], quarter)
+    check_edge_pins(design, report, "east", entries, core[1], quarter)
 
 
 def check_halos(design, masters, settings, report, macros):
@@ -451,8 +486,100 @@ def check_top(design, masters, settings, report):
     check_halos(design, masters, settings, report, macros)
 
     check_stat_ring(design, masters, report, tile_cell)
-    check_edge_pins(design, report, "west", settings["west_pins"], settings, spine_low, spine_high)
-    check_edge_pins(design, report, "east", settings["east_pins"], settings, spine_low, spine_high)
+    path = setting(settings, "pin_order_file")
+    entries = read_pin_order(path)
+    check_pin_order_ports(design, report, entries, path)
+    check_edge_pins(design, report, "west", entries, spine_low, spine_high)
+    check_edge_pins(design, report, "east", entries, spine_low, spine_high)
+
+    tile_path = setting(settings, "tile_pin_order_file")
+    tile_entries = read_pin_order(tile_path)
+    check_tile_abstract(masters, report, tile_cell, tile_entries, tile_path)
+    reach = float(setting(settings, "tile_register_reach"))
+    for name in sorted(tile_sites):
+        if name in design["components"]:
+            check_tile_registers(design, masters, report, name, tile_entries, reach)
+
+
+# The tile's abstract has every pin where the tile's pin order puts it
+def check_tile_abstract(masters, report, tile_cell, entries, path):
+    size = masters[tile_cell]["size"]
+    pins = masters[tile_cell]["pins"]
+    wrong = []
+    for entry in entries:
+        view = pins.get(entry["port"])
+        if not view or not view["rects"]:
+            wrong.append(f"{entry['port']} missing")
+            continue
+        rect = view["rects"][0]
+        centre = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        x, y = edge_point(entry, *size)
+        along = 0 if entry["edge"] in ("south", "north") else 1
+        if abs(centre[along] - (x, y)[along]) > TOLERANCE or abs(centre[1 - along] - (x, y)[1 - along]) > 2.0 \
+                or view.get("layers", [None])[0] != entry["layer"]:
+            wrong.append(f"{entry['port']} at {centre[0]:.3f} {centre[1]:.3f}")
+    report.check("tile pins as ordered", bool(entries) and not wrong,
+                 f"{len(entries) - len(wrong)} of {len(entries)} pins of the {tile_cell} view as in {path}"
+                 + (f", first {wrong[0]}" if wrong else ""))
+
+
+# Top registers on a tile pin's net, through repeaters and up to two gates
+def facing_registers(design, masters, pin_net, instance, pin, direction):
+    def master_pins(name):
+        return masters[design["components"][name]["master"]]["pins"]
+
+    def is_register(name):
+        pins = master_pins(name)
+        return "CLK" in pins and ("Q" in pins or "Q_N" in pins)
+
+    found, nets, seen = set(), [(pin_net.get((instance, pin)), 0)], set()
+    while nets:
+        net, gates = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for other, other_pin in design["nets"].get(net, []):
+            if other == "PIN" or other == instance or design["components"][other]["master"] not in masters:
+                continue
+            pins = master_pins(other)
+            if pins.get(other_pin, {}).get("direction") == "INOUT" or "CLK" in pins and other_pin == "CLK":
+                continue
+            driving = pins.get(other_pin, {}).get("direction") == "OUTPUT"
+            if driving != (direction == "INPUT"):
+                continue
+            if is_register(other):
+                found.add(other)
+                continue
+            if "GCLK" in pins or masters[design["components"][other]["master"]]["class"] == "BLOCK" or not pins:
+                continue
+            repeater = design["components"][other]["master"].startswith(BUFFERS + INVERTERS)
+            if not repeater and gates >= 2:
+                continue
+            step = gates if repeater else gates + 1
+            wanted = "INPUT" if direction == "INPUT" else "OUTPUT"
+            for next_pin, view in pins.items():
+                if view["direction"] == wanted and (other, next_pin) in pin_net:
+                    nets.append((pin_net[(other, next_pin)], step))
+    return found
+
+
+def check_tile_registers(design, masters, report, instance, entries, reach):
+    component = design["components"][instance]
+    master = masters[component["master"]]
+    pin_net = net_index(design)
+    worst, count = (0.0, ""), 0
+    for entry in entries:
+        direction = master["pins"].get(entry["port"], {}).get("direction")
+        if direction not in ("INPUT", "OUTPUT"):
+            continue
+        x, y = placed_point(edge_point(entry, *master["size"]), component["orient"], component["location"], master["size"])
+        for register in facing_registers(design, masters, pin_net, instance, entry["port"], direction):
+            left, bottom, right, top = box(design, masters, register)
+            distance = abs((left + right) / 2 - x) + abs((bottom + top) / 2 - y)
+            worst = max(worst, (distance, f"{bit_name(register)} for {entry['port']}"))
+            count += 1
+    report.check(f"registers at {instance} pins", count > 0 and worst[0] <= reach,
+                 f"{count} top registers, farthest {worst[0]:.0f} um ({worst[1]}) against {reach:.0f} um")
 
 
 def pin_location(design, masters, instance, pin):

@@ -57,8 +57,10 @@ $(1)-route: $(BUILD)/$(1)/6_route.odb
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route
 endef
 
-TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc
-TOP_INPUTS       := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v constraints/yacuiba_ofe/func.sdc $(TILE_VIEWS)
+TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
+                    flow/ofe_tile/pin_order.txt
+TOP_INPUTS       := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v constraints/yacuiba_ofe/func.sdc $(TILE_VIEWS) \
+                    flow/yacuiba_ofe/pin_order.txt flow/ofe_tile/pin_order.txt
 TOP_CLOCK_INPUTS := flow/scripts/block_clock.tcl flow/scripts/modes.tcl constraints/yacuiba_ofe/shift.sdc
 
 # The top builds its own H-tree and protects the tile pins before routing
@@ -151,7 +153,8 @@ TILE_ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/ofe_tile/6_route.odb),6_route,4_
 # Each corner's view is written in a session of its own
 define abstract_corner
 $$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/$(TILE_ABSTRACT_STAGE).odb \
-    constraints/ofe_tile/func.sdc flow/scripts/abstract.tcl flow/scripts/load.tcl flow/ofe_tile/settings.tcl,\
+    constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc flow/scripts/abstract.tcl flow/scripts/load.tcl \
+    flow/ofe_tile/settings.tcl,\
     $(PNR_VERSION) $(TILE_ABSTRACT_STAGE)))
 
 $(TILE_VIEW_DIR)/ofe_tile_$(1).lib: $(STAMPS)/ofe_tile-abstract-$(1).sha256

@@ -38,8 +38,130 @@ sdc  = ["constraints/ofe_tile/shift.sdc"]
 # Port budgets
 # ==============================================================
 
-# Every port is registered on both sides, so each budget covers one wire
-# across a channel or the spine, counted from the mean register clock.
+# The figures are those of constraints/ofe_tile/budget.sdc, which both
+# modes' constraints source, with a maximum of 6.0 ns in func and 10.0 ns in
+# shift. Every port is registered on both sides, so each budget covers one
+# wire, counted from the mean register clock. Each group of the budget file
+# has one entry for each mode. The groups come before the entries for all
+# ports, because for each key the first entry that matches a port binds it.
+
+# event input
+[[timing.port]]
+name      = ["evt_valid", "evt_data*"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+
+[[timing.port]]
+name      = ["evt_valid", "evt_data*"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+
+# credit output
+[[timing.port]]
+name      = ["evt_credit"]
+modes     = ["func"]
+output_ns = [-0.35, 6.0]
+
+[[timing.port]]
+name      = ["evt_credit"]
+modes     = ["shift"]
+output_ns = [-0.35, 10.0]
+
+# rotation handshake
+[[timing.port]]
+name      = ["rot_pulse", "rot_ready"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+output_ns = [-0.35, 6.0]
+
+[[timing.port]]
+name      = ["rot_pulse", "rot_ready"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+output_ns = [-0.35, 10.0]
+
+# flow output
+[[timing.port]]
+name      = ["flow_valid", "flow_data*", "flow_credit"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+output_ns = [-0.35, 6.0]
+
+[[timing.port]]
+name      = ["flow_valid", "flow_data*", "flow_credit"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+output_ns = [-0.35, 10.0]
+
+# configuration
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+
+# statistics chain in
+[[timing.port]]
+name      = ["stat_in_*"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+
+[[timing.port]]
+name      = ["stat_in_*"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+
+# statistics chain out
+[[timing.port]]
+name      = ["stat_out_*"]
+modes     = ["func"]
+output_ns = [-0.35, 6.0]
+
+[[timing.port]]
+name      = ["stat_out_*"]
+modes     = ["shift"]
+output_ns = [-0.35, 10.0]
+
+# reset
+[[timing.port]]
+name      = ["core_rst_n"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+
+[[timing.port]]
+name      = ["core_rst_n"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+
+# tile_id strap
+[[timing.port]]
+name      = ["tile_id*"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+
+[[timing.port]]
+name      = ["tile_id*"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+
+# scan in and out
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [-0.20, 6.0]
+output_ns = [-0.35, 6.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [-0.20, 10.0]
+output_ns = [-0.35, 10.0]
+
+# all ports, with the driver and load
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -43,6 +43,9 @@ sdc  = ["constraints/yacuiba_ofe/shift.sdc"]
 # Port budgets
 # ==============================================================
 
+# The figures are those of the top's own port budgets in
+# constraints/yacuiba_ofe/func.sdc and shift.sdc, by interface. The tile's
+# budgets are in constraints/ofe_tile/budget.sdc and signoff/ofe_tile.toml.
 [[timing.port]]
 name      = ["ev_ready"]
 modes     = ["func"]

@@ -34,22 +34,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # ============================================================================
-# Ports against the mean register clock
+# Port budgets
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
-
-set tile_inputs [get_ports {core_rst_n tile_id[*] evt_valid evt_data[*] rot_pulse flow_credit
-                            cfg_match_enable cfg_min_set[*] cfg_max_set[*] cfg_max_distance[*]
-                            stat_in_valid stat_in_data[*] scan_in[*]}]
-set tile_outputs [get_ports {evt_credit rot_ready flow_valid flow_data[*]
-                             stat_out_valid stat_out_data[*] scan_out[*]}]
-
-# tile_id is a strap that the top ties per instance. It is registered at its
-# pin like every other input, so it takes the normal budget and keeps its
-# bound and hold check instead of a false path.
-set_input_delay  {*}$outside -max  6.00 $tile_inputs
-set_input_delay  {*}$outside -min -0.20 $tile_inputs
-set_output_delay {*}$outside -max  6.00 $tile_outputs
-set_output_delay {*}$outside -min -0.35 $tile_outputs
+set port_budget_max 6.00
+source constraints/ofe_tile/budget.sdc

@@ -46,27 +46,12 @@ set clock_layers        Metal2-Metal5
 # Pins
 # ----------------------------------------------------------------------------
 
-set pin_layer_vertical    Metal2
-set pin_layer_horizontal  Metal3
+# Every pin by edge, order, layer and offset
+set pin_order_file        flow/ofe_tile/pin_order.txt
 
-# South edge, west to east, centred on the clock pin
+# Floorplan targets that the check holds the pins to
 set south_pin_span        600.0
-set south_pins_west {
-    evt_valid evt_data evt_credit
-    tile_id
-    core_rst_n scan_en test_mode scan_in scan_out
-}
 set south_pin_centre      core_clk
-set south_pins_east {
-    rot_pulse rot_ready
-    flow_valid flow_data flow_credit
-    cfg_match_enable cfg_min_set cfg_max_set cfg_max_distance
-}
-
-# West and east edges, from their south ends upwards
-set west_pins             {stat_in_valid stat_in_data}
-set east_pins             {stat_out_valid stat_out_data}
-set side_pin_pitch        2.52
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -203,69 +203,118 @@ if {$floorplan_style eq "top"} {
 # Pins
 # ----------------------------------------------------------------------------
 
-proc port_bits {names} {
-    set result {}
-    foreach name $names {
-        set bits {}
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            set port [$bterm getName]
-            if {$port eq $name || [string match "$name\\\[*\\\]" $port]} {
-                lappend bits $port
+# Lines of a pin-order file: port, edge, order, layer, offset in um
+proc read_pin_order {path} {
+    set file [open $path]
+    set entries {}
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 5 || [lindex $line 1] ni {south north west east}} {
+            error "$path: not a pin entry: $line"
+        }
+        lappend entries $line
+    }
+    close $file
+
+    # Orders count from each edge's start without a gap, offsets rising with them
+    foreach edge {south north west east} {
+        set along [lsort -integer -index 2 [lsearch -all -inline -index 1 $entries $edge]]
+        set previous -1.0
+        set expected 1
+        foreach entry $along {
+            lassign $entry port - order - offset
+            if {$order != $expected || $offset <= $previous} {
+                error "$path: $port is out of order on the $edge edge"
             }
+            set previous $offset
+            incr expected
         }
-        if {[llength $bits] == 0} {
-            error "no port matches $name"
-        }
-        lappend result {*}[lsort -command compare_bits $bits]
     }
-    return $result
+    return $entries
 }
 
-proc compare_bits {a b} {
-    set index_a 0
-    set index_b 0
-    regexp {\[(\d+)\]$} $a -> index_a
-    regexp {\[(\d+)\]$} $b -> index_b
-    return [expr {$index_a - $index_b}]
-}
-
-proc place_edge_pins {edge pins start pitch} {
-    global die_width pin_layer_vertical pin_layer_horizontal
-    set position $start
-    foreach pin $pins {
-        switch $edge {
-            south {set layer $pin_layer_vertical;   set location [list $position 0]}
-            west  {set layer $pin_layer_horizontal; set location [list 0 $position]}
-            east  {set layer $pin_layer_horizontal; set location [list $die_width $position]}
-        }
-        place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
-        set position [expr {$position + $pitch}]
+# Pin centre of an entry on an outline of the given size
+proc edge_point {entry width height} {
+    lassign $entry - edge - - offset
+    switch $edge {
+        south {return [list $offset 0.0]}
+        north {return [list $offset $height]}
+        west  {return [list 0.0 $offset]}
+        east  {return [list $width $offset]}
     }
 }
 
-if {$floorplan_style eq "partition"} {
-    set pins_west  [port_bits $south_pins_west]
-    set pins_east  [port_bits $south_pins_east]
-    set side_count [expr {max([llength $pins_west], [llength $pins_east])}]
-    set pitch      [snap_down [expr {$south_pin_span / 2 / ($side_count + 1)}] $pitch_x]
-    set centre     [snap_down [expr {$die_width / 2}] $pitch_x]
-    puts [format "South pins  %d west, %d east of %s at %.2f um, pitch %.2f um" \
-        [llength $pins_west] [llength $pins_east] $south_pin_centre $centre $pitch]
-
-    place_edge_pins south $pins_west [expr {$centre - [llength $pins_west] * $pitch}] $pitch
-    place_edge_pins south [port_bits $south_pin_centre] $centre $pitch
-    place_edge_pins south $pins_east [expr {$centre + $pitch}] $pitch
-
-    set start [snap [expr {$core_lly + $side_pin_pitch}] $pitch_y]
-    place_edge_pins west [port_bits $west_pins] $start $side_pin_pitch
-    place_edge_pins east [port_bits $east_pins] $start $side_pin_pitch
-} else {
-    set spine_centre [expr {$core_lly + $tile_height + $spine_height / 2}]
-    foreach edge {west east} {
-        set pins  [port_bits [set ${edge}_pins]]
-        set start [snap [expr {$spine_centre - [llength $pins] * $side_pin_pitch / 2}] $pitch_y]
-        place_edge_pins $edge $pins $start $side_pin_pitch
+set pin_entries [read_pin_order $pin_order_file]
+set pin_ports   [lmap entry $pin_entries {lindex $entry 0}]
+foreach port [lsort $pin_ports] next [lrange [lsort $pin_ports] 1 end] {
+    if {$port eq $next} {
+        error "$pin_order_file: $port is listed twice"
     }
+}
+
+foreach entry $pin_entries {
+    lassign $entry port edge order layer offset
+    if {[$block findBTerm $port] eq "NULL"} {
+        error "$pin_order_file: no port $port in $level"
+    }
+    set length [expr {$edge in {south north} ? $die_width : $die_height}]
+    if {$offset <= 0 || $offset >= $length} {
+        error "$pin_order_file: $port at $offset um lies off the $edge edge of $length um"
+    }
+    place_pin -pin_name $port -layer $layer -location [edge_point $entry $die_width $die_height] -force_to_die_boundary
+}
+foreach edge {south north west east} {
+    set along [lsearch -all -inline -index 1 $pin_entries $edge]
+    if {[llength $along] > 0} {
+        puts [format "Pins on the %-5s edge  %3d  from %.2f to %.2f um" $edge [llength $along] \
+            [lindex [lsort -real -index 4 $along] 0 4] [lindex [lsort -real -index 4 $along] end 4]]
+    }
+}
+
+# The top holds each tile's abstract to the tile's pin order, in R0 and R180
+if {$floorplan_style eq "top"} {
+    set tile_entries [read_pin_order $tile_pin_order_file]
+    set mismatches {}
+    set checked 0
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] ne $tile_cell} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set orientation [$inst getOrient]
+        foreach entry $tile_entries {
+            lassign [edge_point $entry $tile_width $tile_height] local_x local_y
+            switch $orientation {
+                R0   {set point [list [expr {$x + $local_x}] [expr {$y + $local_y}]]}
+                R180 {set point [list [expr {$x + $tile_width - $local_x}] [expr {$y + $tile_height - $local_y}]]}
+                default {error "tile [$inst getName] in $orientation, only R0 and R180 are placed"}
+            }
+            set iterm [$inst findITerm [lindex $entry 0]]
+            if {$iterm eq "NULL"} {
+                lappend mismatches "[$inst getName]/[lindex $entry 0] missing"
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+            set along  [expr {[lindex $entry 1] in {south north} ? abs($centre_x - [lindex $point 0]) : abs($centre_y - [lindex $point 1])}]
+            set across [expr {[lindex $entry 1] in {south north} ? abs($centre_y - [lindex $point 1]) : abs($centre_x - [lindex $point 0])}]
+            if {$along > 0.005 || $across > 1.0} {
+                lappend mismatches [format "%s/%s at %.3f %.3f, %.3f %.3f expected" [$inst getName] [lindex $entry 0] \
+                    $centre_x $centre_y {*}$point]
+            }
+            incr checked
+        }
+    }
+    if {[llength $mismatches] > 0} {
+        error "tile pins differ from $tile_pin_order_file: [join [lrange $mismatches 0 9] {; }]"
+    }
+    puts "Tile pins  $checked as in $tile_pin_order_file"
 }
 
 set unplaced {}

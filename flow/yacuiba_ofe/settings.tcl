@@ -51,34 +51,14 @@ set clock_layers        Metal2-TopMetal1
 # Pins
 # ----------------------------------------------------------------------------
 
-set pin_layer_vertical    Metal2
-set pin_layer_horizontal  Metal3
-set side_pin_pitch        1.68
+# Every pin by edge, order, layer and offset, the top's own and each tile's
+set pin_order_file        flow/yacuiba_ofe/pin_order.txt
+set tile_pin_order_file   flow/ofe_tile/pin_order.txt
 
-# Scan pins stand at the end nearer the tiles whose chains they carry
-set west_scan_bits        {0 1 2 3 8 9 10 11 16 17 18}
-set east_scan_bits        {4 5 6 7 12 13 14 15 19}
-
-# West and east ends of the spine, from south to north
-set west_pins {
-    ev_valid ev_ready ev_data
-    sensor_clk sensor_rst_n
-    scan_en test_mode
-}
-set east_pins {
-    m_axis_tvalid m_axis_tready m_axis_tdata
-    core_clk core_rst_n axil_clk axil_rst_n
-    s_axil_awaddr s_axil_awvalid s_axil_awready
-    s_axil_wdata s_axil_wstrb s_axil_wvalid s_axil_wready
-    s_axil_bresp s_axil_bvalid s_axil_bready
-    s_axil_araddr s_axil_arvalid s_axil_arready
-    s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready
-}
-foreach edge {west east} {
-    foreach bit [set ${edge}_scan_bits] {
-        lappend ${edge}_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
-    }
-}
+# Longest wire from a top register to a tile pin. The budgets assume 1.2 mm
+# and keep 3.67 ns for longer ones, such as the statistics chain's return
+# from tile 2 to the rotation controller (about 1.8 mm).
+set tile_register_reach   2000.0
 
 # ----------------------------------------------------------------------------
 # Power grid
