@@ -7,8 +7,6 @@ source flow/scripts/load.tcl
 source flow/scripts/block_clock.tcl
 source flow/scripts/modes.tcl
 
-set start [clock milliseconds]
-
 # ----------------------------------------------------------------------------
 # Slow and fast corners
 # ----------------------------------------------------------------------------
@@ -43,46 +41,7 @@ set dbu   [$block getDefUnits]
 # Clock gates, bus holders and antenna diodes stay out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-proc cell_area {} {
-    global dbu
-    set area 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} {
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        }
-    }
-    return $area
-}
-
-proc microns {value} {
-    global dbu
-    return [expr {$value / double($dbu)}]
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Ports that switch each get a buffer of their own, which placement left out
-buffer_ports -inputs -outputs
-
-set placed_area [cell_area]
-
-# ----------------------------------------------------------------------------
-# Sinks of the clock
-# ----------------------------------------------------------------------------
-
-set clock_port  [$block findBTerm $htree_clock]
-set clock_net   [$clock_port getNet]
-set tiles       {}
-foreach inst [macro_instances] {
-    if {[[$inst getMaster] getName] eq $tile_cell} {
-        lappend tiles $inst
-    }
-}
-
+# Cell kinds
 proc is_register {inst} {
     return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
@@ -94,6 +53,26 @@ proc is_gate {inst} {
 proc is_repeater {inst} {
     return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
+
+# Ports that switch each get a buffer of their own, which placement left
+# out. Repair would take some of them out again and leave a port on logic,
+# so every buffer on a port net is kept.
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[is_repeater [$iterm getInst]]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the clock
+# ----------------------------------------------------------------------------
 
 # Port registers through buffers
 proc port_registers {net direction {depth 0}} {
@@ -125,6 +104,15 @@ proc port_registers {net direction {depth 0}} {
         }
     }
     return $found
+}
+
+set clock_port [$block findBTerm $htree_clock]
+set clock_net  [$clock_port getNet]
+set tiles      {}
+foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq $tile_cell} {
+        lappend tiles $inst
+    }
 }
 
 # A register faces a tile when it drives or takes one of its ports. One
@@ -187,60 +175,88 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-foreach tile $tiles {
-    set name [$tile getName]
-    set count [expr {[dict exists $face_sinks $name] ? [llength [dict get $face_sinks $name]] : 0}]
-    puts [format "Face sinks  %-8s %4d" $name $count]
-}
-puts [format "Common sinks  %4d   macro clock pins  %d" [llength $common_sinks] [llength $macro_pins]]
-
 # ----------------------------------------------------------------------------
-# H-tree geometry
+# Tree cell placement
 # ----------------------------------------------------------------------------
 
-set taps [dict create]
-foreach tile $tiles {
-    dict set taps [$tile getName] [pin_centre [$tile findITerm $htree_clock]]
+proc microns {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
 }
-set centre_x 0.0
-set centre_y 0.0
-dict for {name location} $taps {
-    set centre_x [expr {$centre_x + [lindex $location 0] / [dict size $taps]}]
-    set centre_y [expr {$centre_y + [lindex $location 1] / [dict size $taps]}]
-}
-lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x port_y
-puts [format "H-tree centre  %.2f %.2f   %s pin  %.2f %.2f" $centre_x $centre_y $htree_clock $port_x $port_y]
 
-# Legal place nearest a point
-proc place_buffer {inst x y} {
-    global block dbu site_width
-    set width [[$inst getMaster] getWidth]
-    set site  [expr {round($site_width * $dbu)}]
-    set best  ""
-    set reach 1e12
+proc box_centre {box} {
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Rows stop short of the macros and their halos, so only the tree cells
+# placed so far are taken
+set taken {}
+
+# Nearest free site over all rows
+proc free_site {master x y} {
+    global block dbu taken
+    set width  [$master getWidth]
+    set goal_x [expr {round($x * $dbu)}]
+    set goal_y [expr {round($y * $dbu)}]
+    set obstacles [lsort -integer -index 0 $taken]
+    set best  {}
+    set reach 1e18
     foreach row [$block getRows] {
-        set box   [$row getBBox]
-        set left  [expr {round($x * $dbu) - $width / 2}]
-        set left  [expr {[$box xMin] + round(double($left - [$box xMin]) / $site) * $site}]
-        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - round($y * $dbu))}]
-        if {$left >= [$box xMin] && $left + $width <= [$box xMax] && $distance < $reach} {
-            set reach $distance
-            set best  [list $row $left [$box yMin]]
+        set box    [$row getBBox]
+        set origin [$box xMin]
+        set bottom [$box yMin]
+        set top    [$box yMax]
+        set rise   [expr {abs(($bottom + $top) / 2 - $goal_y)}]
+        if {$rise >= $reach} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+
+        # Free stretches of the row
+        set start $origin
+        set stretches {}
+        foreach obstacle $obstacles {
+            lassign $obstacle left lower right upper
+            if {$upper <= $bottom || $lower >= $top || $right <= $start || $left >= [$box xMax]} {
+                continue
+            }
+            lappend stretches [list $start $left]
+            set start [expr {max($start, $right)}]
+        }
+        lappend stretches [list $start [$box xMax]]
+
+        # Nearest site in each stretch
+        foreach stretch $stretches {
+            lassign $stretch low high
+            set first [expr {$origin + (($low - $origin + $site - 1) / $site) * $site}]
+            set last  [expr {$origin + (($high - $origin - $width) / $site) * $site}]
+            if {$last < $first} {
+                continue
+            }
+            set left [expr {$origin + round(double($goal_x - $width / 2 - $origin) / $site) * $site}]
+            set left [expr {min(max($left, $first), $last)}]
+            set distance [expr {abs($left + $width / 2 - $goal_x) + $rise}]
+            if {$distance < $reach} {
+                set reach $distance
+                set best  [list $row $left $bottom]
+            }
         }
     }
     if {$best eq ""} {
-        error [format "no row holds %s at %.2f %.2f" [$inst getName] $x $y]
+        error [format "no free site for %s near %.2f %.2f" [$master getName] $x $y]
     }
-    lassign $best row left bottom
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus FIRM
+    return $best
 }
 
 proc new_buffer {name cell x y input output} {
-    global block db
-    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
-    place_buffer $inst $x $y
+    global block db taken
+    set master [$db findMaster $cell]
+    lassign [free_site $master $x $y] row left bottom
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    lappend taken [list $left $bottom [expr {$left + [$master getWidth]}] [expr {$bottom + [$master getHeight]}]]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     return $inst
@@ -253,37 +269,11 @@ proc new_net {name} {
     return $net
 }
 
-# ----------------------------------------------------------------------------
-# Trunk, split, arms and taps
-# ----------------------------------------------------------------------------
-
-# Port net to the root alone
-foreach iterm [$clock_net getITerms] {
-    $iterm disconnect
-}
-set tree_cells {}
-set trunk_nets {}
-
-set root_x [expr {$port_x - $htree_root_inset}]
-set trunk_net [new_net htree_trunk_0]
-lappend tree_cells [new_buffer clock_root $htree_buffer $root_x $centre_y $clock_net $trunk_net]
-lappend trunk_nets $trunk_net
-
-# Trunk repeaters along the spine
-set spans [expr {int(ceil(($root_x - $centre_x) / $htree_trunk_span))}]
-for {set index 1} {$index < $spans} {incr index} {
-    set x [expr {$root_x - $index * ($root_x - $centre_x) / $spans}]
-    set next [new_net htree_trunk_$index]
-    lappend tree_cells [new_buffer clock_trunk_$index $htree_buffer $x $centre_y $trunk_net $next]
-    lappend trunk_nets $next
-    set trunk_net $next
-}
-
 # Each branch has a buffer for its registers and one for its clock gates, so
 # that the gated registers, which come later, can be delayed apart
 set branches [dict create]
-proc add_branches {name input sinks x y {step -1}} {
-    global branches tree_cells htree_branch_buffer htree_branch_spacing
+proc add_branches {name input sinks x y} {
+    global branches htree_branch_buffer
     set plain {}
     set gated {}
     foreach iterm $sinks {
@@ -293,31 +283,35 @@ proc add_branches {name input sinks x y {step -1}} {
             lappend plain $iterm
         }
     }
-    foreach kind {plain gated} offset {0 1} {
+    foreach kind {plain gated} {
         set members [set $kind]
         if {[llength $members] == 0} {
             continue
         }
         set label [expr {$kind eq "plain" ? $name : "${name}_gated"}]
         set net   [new_net htree_$label]
-        set cell  [new_buffer clock_$label $htree_branch_buffer [expr {$x + $step * $offset * $htree_branch_spacing}] $y $input $net]
+        set cell  [new_buffer clock_$label $htree_branch_buffer $x $y $input $net]
         foreach iterm $members {
             $iterm connect $net
         }
-        lappend tree_cells $cell
         dict set branches $label [list $net $cell]
     }
 }
 
-# Split and common branch
-set split_net [new_net htree_split]
-lappend tree_cells [new_buffer clock_split $htree_buffer $centre_x $centre_y $trunk_net $split_net]
-lappend trunk_nets $split_net
-add_branches common $split_net $common_sinks [expr {$centre_x + $htree_common_offset}] $centre_y
+# ----------------------------------------------------------------------------
+# H-tree geometry
+# ----------------------------------------------------------------------------
 
-# Arms stand just outside the tap columns, mirrored about the centre, so
-# that the west one clears the FIFO's halo
-set arm_nets {}
+# Taps at the tile clock pins, centre between them
+set taps [dict create]
+foreach tile $tiles {
+    dict set taps [$tile getName] [box_centre [[$tile findITerm $htree_clock] getBBox]]
+}
+set centre_x [expr {[tcl::mathop::+ {*}[lmap {name location} $taps {lindex $location 0}]] / [dict size $taps]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap {name location} $taps {lindex $location 1}]] / [dict size $taps]}]
+
+# Tap columns west and east of the centre
+set columns [dict create]
 foreach side {west east} sign {-1 1} {
     set column {}
     dict for {name location} $taps {
@@ -325,36 +319,96 @@ foreach side {west east} sign {-1 1} {
             lappend column [lindex $location 0]
         }
     }
-    set reach [expr {abs([tcl::mathop::+ {*}$column] / [llength $column] - $centre_x)}]
-    set x [expr {$centre_x + $sign * ($reach + $htree_arm_offset)}]
+    dict set columns $side [expr {[tcl::mathop::+ {*}$column] / [llength $column]}]
+}
+
+lassign [box_centre [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
+puts [format "H-tree centre  %.2f %.2f   %s pin  %.2f %.2f" $centre_x $centre_y $htree_clock $port_x $port_y]
+
+# Arm buffers stand at the tap columns, and the one that must clear a halo
+# sets the reach of both, so that the arms stay mirrored about the centre
+set arm_master [$db findMaster $htree_buffer]
+set arm_reach  0.0
+foreach side {west east} {
+    lassign [free_site $arm_master [dict get $columns $side] $centre_y] row left bottom
+    set x [microns [expr {$left + [$arm_master getWidth] / 2}]]
+    set arm_reach [expr {max($arm_reach, abs($x - $centre_x))}]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Port net to the root alone
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+}
+
+# Root at the clock pin
+set trunk_net [new_net htree_trunk_0]
+set trunk_nets [list $trunk_net]
+set root [new_buffer clock_root $htree_buffer $port_x $port_y $clock_net $trunk_net]
+set root_x [lindex [box_centre [$root getBBox]] 0]
+
+# Trunk repeaters along the spine. A trunk stage drives no more wire than
+# an arm, so that the stages load their buffers alike.
+set spans [expr {max(1, int(ceil(abs($root_x - $centre_x) / $arm_reach)))}]
+for {set index 1} {$index < $spans} {incr index} {
+    set x [expr {$root_x - $index * ($root_x - $centre_x) / $spans}]
+    set next [new_net htree_trunk_$index]
+    new_buffer clock_trunk_$index $htree_buffer $x $centre_y $trunk_net $next
+    lappend trunk_nets $next
+    set trunk_net $next
+}
+
+# Split at the centre
+set split_net [new_net htree_split]
+new_buffer clock_split $htree_buffer $centre_x $centre_y $trunk_net $split_net
+lappend trunk_nets $split_net
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+# Arms
+set arm_nets [dict create]
+foreach side {west east} sign {-1 1} {
     set net [new_net htree_arm_$side]
-    lappend tree_cells [new_buffer clock_arm_$side $htree_buffer $x $centre_y $split_net $net]
+    new_buffer clock_arm_$side $htree_buffer [expr {$centre_x + $sign * $arm_reach}] $centre_y $split_net $net
     dict set arm_nets $side $net
 }
 
-# Taps and face branches
+# Common branches beside the split
+add_branches common $split_net $common_sinks $centre_x $centre_y
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
 set tap_nets {}
 foreach tile $tiles {
-    set name [$tile getName]
+    set name  [$tile getName]
+    set index [string range $name end end]
     lassign [dict get $taps $name] x y
     set side [expr {$x < $centre_x ? "west" : "east"}]
-    set inward [expr {$y > $centre_y ? -1 : 1}]
-    set row_y [expr {$y + $inward * $row_height / 2}]
-    set index [string range $name end end]
 
+    # Tap buffer at the tile pin
     set tap_net [new_net htree_tap_$index]
-    lappend tree_cells [new_buffer clock_tap_$index $htree_tap_buffer $x $row_y [dict get $arm_nets $side] $tap_net]
+    new_buffer clock_tap_$index $htree_tap_buffer $x $y [dict get $arm_nets $side] $tap_net
     [$tile findITerm $htree_clock] connect $tap_net
     lappend tap_nets $tap_net
 
-    set tap_row_y [expr {[microns [lindex [[$block findInst clock_tap_$index] getLocation] 1]] + $row_height / 2}]
-    add_branches face_$index $tap_net [expr {[dict exists $face_sinks $name] ? [dict get $face_sinks $name] : {}}] \
-        $x [expr {$tap_row_y + $inward * $row_height}]
+    # Face branches beside the tap
+    set sinks [expr {[dict exists $face_sinks $name] ? [dict get $face_sinks $name] : {}}]
+    add_branches face_$index $tap_net $sinks $x $y
 }
 
-# Branches of the other clocks by their pins. The write clock is built to
-# the same insertion too, because shift mode runs every clock together and
-# times the crossings.
+# ----------------------------------------------------------------------------
+# Branches of the other clocks
+# ----------------------------------------------------------------------------
+
+# Both are built to the insertion of the tile registers, the write clock
+# too because shift mode runs every clock together and times the crossings
 foreach port [list $synchronous_clock $write_clock] {
     set bterm [$block findBTerm $port]
     set net   [$bterm getNet]
@@ -367,78 +421,101 @@ foreach port [list $synchronous_clock $write_clock] {
             lappend sinks $iterm
         }
     }
-    lassign [pin_centre [lindex [$bterm getBPins] 0]] x y
-    set inward [expr {$x < $centre_x ? 1 : -1}]
-    add_branches $port $net $sinks [expr {$x + $inward * $htree_root_inset}] $y $inward
-}
-
-foreach inst $tree_cells {
-    puts [format "H-tree cell  %-22s %-14s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] \
-        [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+    lassign [box_centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+    add_branches $port $net $sinks $x $y
 }
 
 # ----------------------------------------------------------------------------
 # Trunk layers and rule
 # ----------------------------------------------------------------------------
 
-# The trunk, arms and taps keep to the upper layers at double width and
-# spacing, and the two arms are held to equal lengths.
+# Upper layers, double width and spacing
 create_ndr -name htree_rule -width *2 -spacing *2
-set htree_nets [concat $trunk_nets [dict values $arm_nets] $tap_nets]
-foreach net $htree_nets {
+foreach net [concat $trunk_nets [dict values $arm_nets] $tap_nets] {
     assign_ndr -ndr htree_rule -net [$net getName]
     set_net_routing -layers $htree_layers [get_nets [$net getName]]
 }
+
+# Arms of equal length
 set_net_routing -match_length $htree_match_length [get_nets [lmap net [dict values $arm_nets] {$net getName}]]
 
-foreach inst $tree_cells {
-    set_dont_touch [get_cells [$inst getName]]
-}
-
-# The fixed tree cells stand on placed ones, which make way
+# Placed cells make way
+set_dont_touch [get_cells clock_*]
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Remaining trees
+# Register trees
 # ----------------------------------------------------------------------------
 
 # The tree builder would put the macros on a tree of their own, clocked well
 # before the registers, so their clock pins were taken off the nets and join
 # the register tree after it. Gated nets need their own entries, or they get
 # no tree.
-set tree_roots {}
-dict for {label branch} $branches {
-    lappend tree_roots [lindex $branch 0]
-}
-set gated_nets {}
+set tree_roots [lmap {label branch} $branches {lindex $branch 0}]
 foreach inst [$block getInsts] {
     if {[is_gate $inst]} {
-        lappend gated_nets [[$inst findITerm GCLK] getNet]
+        lappend tree_roots [[$inst findITerm GCLK] getNet]
     }
 }
 
+# Trees under every branch and gate
 clock_tree_synthesis \
-    -clk_nets [lmap net [concat $tree_roots $gated_nets] {$net getName}] \
+    -clk_nets [lmap net $tree_roots {$net getName}] \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew \
     -apply_ndr none
 
+# Loads behind a clock net through its repeaters, one kind of registers,
+# gates or leaves. Registers are followed through gates too.
+proc tree_loads {net kind} {
+    set result {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            incr registers
+            if {$kind eq "registers"} {
+                lappend result [get_pins [$inst getName]/CLK]
+            }
+            continue
+        }
+        if {[is_gate $inst] && $kind ne "registers"} {
+            if {$kind eq "gates"} {
+                lappend result $inst
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend result {*}[tree_loads [$output getNet] $kind]
+            }
+        }
+    }
+    if {$kind eq "leaves" && $registers > 0} {
+        lappend result [list $net $registers]
+    }
+    return $result
+}
+
 # The builder leaves a root net that it was given with as many leaves as it
 # made, so a net over the fanout limit gets one more level, loads taken in
 # order along x
-proc split_fanout {net} {
-    global clock_fanout_limit htree_branch_buffer
+dict for {label branch} $branches {
+    set net   [lindex $branch 0]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [pin_centre $iterm] x y
+            lassign [box_centre [$iterm getBBox]] x y
             lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
     }
     set count [llength $loads]
     if {$count <= $clock_fanout_limit} {
-        return
+        continue
     }
     set groups [expr {int(ceil(double($count) / $clock_fanout_limit))}]
     if {$groups > $clock_fanout_limit} {
@@ -447,7 +524,7 @@ proc split_fanout {net} {
     set loads [lsort -real -index 0 $loads]
     set first 0
     for {set group 0} {$group < $groups} {incr group} {
-        set last [expr {($group + 1) * $count / $groups - 1}]
+        set last    [expr {($group + 1) * $count / $groups - 1}]
         set members [lrange $loads $first $last]
         set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
@@ -455,246 +532,137 @@ proc split_fanout {net} {
             -location [list $x $y] -buffer_name clock_fanout -net_name htree_fanout
         set first [expr {$last + 1}]
     }
-    puts [format "Fanout  %-24s %3d loads in %d groups" [$net getName] $count $groups]
 }
 
-dict for {label branch} $branches {
-    split_fanout [lindex $branch 0]
-}
-
-# Macro clock pins onto leaves
-proc leaf_nets {net} {
-    set registers 0
-    set result {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            incr registers
-        } elseif {![[$inst getMaster] isBlock] && ![is_gate $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend result {*}[leaf_nets [$output getNet]]
-                }
-            }
-        }
-    }
-    if {$registers > 0} {
-        lappend result [list $net $registers]
-    }
-    return $result
-}
-
-proc nearest_leaf {iterm root} {
-    global clock_fanout_limit
-    lassign [pin_centre $iterm] pin_x pin_y
+# Macro clock pins onto the nearest leaf with room
+foreach iterm $macro_pins {
+    set tree [expr {[string match A_* [[$iterm getMTerm] getName]] ? $write_clock : "common"}]
+    lassign [box_centre [$iterm getBBox]] pin_x pin_y
     set best  ""
     set reach 1e12
-    foreach leaf [leaf_nets $root] {
-        lassign $leaf net sinks
-        if {$sinks + 1 > $clock_fanout_limit} {
+    foreach leaf [tree_loads [lindex [dict get $branches $tree] 0] leaves] {
+        lassign $leaf net registers
+        if {$registers + 1 > $clock_fanout_limit} {
             continue
         }
         foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            lassign [pin_centre $driver] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $reach} {
-                set reach $distance
-                set best  $net
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf under [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    puts [format "Macro clock  %-40s  on %s  %.1f um from its driver" \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] $reach]
-}
-
-foreach iterm $macro_pins {
-    if {[string match A_* [[$iterm getMTerm] getName]]} {
-        nearest_leaf $iterm [lindex [dict get $branches $write_clock] 0]
-    } else {
-        nearest_leaf $iterm [lindex [dict get $branches common] 0]
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Insertion to the tile registers
-# ----------------------------------------------------------------------------
-
-proc mean_arrival {pins corner} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin $corner]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-# Register clock pins behind a net
-proc tree_registers {net} {
-    set result {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            lappend result [get_pins [$inst getName]/CLK]
-        } elseif {![[$inst getMaster] isBlock]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend result {*}[tree_registers [$output getNet]]
+            if {[$driver isOutputSignal]} {
+                lassign [box_centre [$driver getBBox]] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $reach} {
+                    set reach $distance
+                    set best  $net
                 }
             }
         }
     }
-    return $result
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+        error "no leaf of $tree has room for $pin"
+    }
+    $iterm connect $best
+    puts [format "Macro clock  %s  on %s" $pin [$best getName]]
 }
 
-proc load_pins {net} {
-    set result {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend result "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $result
-}
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
 
 set tile_view [block_liberty $tile_cell slow]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gates behind a net
-proc tree_gates {net} {
-    set result {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [is_register $inst]} {
-            continue
-        }
-        if {[is_gate $inst]} {
-            lappend result $inst
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend result {*}[tree_gates [$output getNet]]
-            }
-        }
-    }
-    return $result
-}
-
-# Delay groups. A tile pin takes its stages after the tap, so that the face
-# branch keeps its time. Gated subtrees differ by up to 0.6 ns with their
-# size, so each gate is a group of its own.
+# Delay groups, each with its register pins and the places where its stages
+# go in. A tile pin takes its stages after the tap, so that the face branch
+# keeps its time. Gated subtrees differ in delay with their size, so each
+# gate is a group of its own.
 set groups [dict create]
 dict set groups tiles [list [lmap tile $tiles {get_pins [$tile getName]/$htree_clock}] \
     [lmap tile $tiles {list [list "[$tile getName]/$htree_clock"] clock_tap_[string range [$tile getName] end end]}]]
 dict for {label branch} $branches {
     lassign $branch net cell
     if {![string match *_gated $label]} {
-        dict set groups $label [list [tree_registers $net] [list [list [list [$cell getName]/A] [$cell getName]]]]
+        dict set groups $label [list [tree_loads $net registers] [list [list [list [$cell getName]/A] [$cell getName]]]]
         continue
     }
-    foreach gate [tree_gates $net] {
+    foreach gate [tree_loads $net gates] {
         set name [$gate getName]
-        dict set groups $name [list [tree_registers [[$gate findITerm GCLK] getNet]] [list [list [list $name/CLK] $name]]]
+        dict set groups $name [list [tree_loads [[$gate findITerm GCLK] getNet] registers] [list [list [list $name/CLK] $name]]]
     }
 }
 
-# A tile adds the clock path inside, from its view at the pin's slew
+# Mean arrival of a group at the slow corner. A tile adds the clock path
+# inside, from its view at the pin's slew.
 proc group_arrival {group} {
     global groups tile_view
     set pins [lindex [dict get $groups $group] 0]
     if {[llength $pins] == 0} {
         return ""
     }
-    if {$group ne "tiles"} {
-        return [mean_arrival $pins slow]
-    }
     set total 0.0
     foreach pin $pins {
-        set slew   [get_property $pin slew_max_rise]
-        set inside [expr {([block_clock_path $tile_view min_clock_tree_path $slew] \
-                         + [block_clock_path $tile_view max_clock_tree_path $slew]) / 2}]
-        set total  [expr {$total + [clock_arrival $pin slow] + $inside}]
+        set inside 0.0
+        if {$group eq "tiles"} {
+            set slew   [get_property $pin slew_max_rise]
+            set inside [expr {([block_clock_path $tile_view min_clock_tree_path $slew] \
+                             + [block_clock_path $tile_view max_clock_tree_path $slew]) / 2}]
+        }
+        set total [expr {$total + [clock_arrival $pin slow] + $inside}]
     }
     return [expr {$total / [llength $pins]}]
 }
 
-proc report_groups {} {
-    global groups
-    set result {}
-    foreach group [dict keys $groups] {
-        set mean [group_arrival $group]
-        if {$mean ne ""} {
-            dict set result $group $mean
-            puts [format "Insertion  %4d sinks  %.3f ns  %s" [llength [lindex [dict get $groups $group] 0]] $mean $group]
-        }
-    }
-    return $result
+# Target from the latest group
+set arrivals {}
+foreach group [dict keys $groups] {
+    lappend arrivals {*}[group_arrival $group]
 }
+set target [tcl::mathfunc::max {*}$arrivals]
+puts [format "Balancing target  %.3f ns" $target]
 
-# Every group is brought up to the latest one by whole delay stages. A tile
+# Every group is brought up to the target by whole delay stages. A tile
 # pin's stages unload its tap and so speed up the face branch, so the groups
 # are measured afresh and the round is repeated.
-foreach inst $tree_cells {
-    unset_dont_touch [get_cells [$inst getName]]
-}
-set delay_count 0
-set target [tcl::mathfunc::max {*}[dict values [report_groups]]]
+unset_dont_touch [get_cells clock_*]
 for {set round 0} {$round < 3} {incr round} {
     set added 0
     foreach group [dict keys $groups] {
-        set roots [lindex [dict get $groups $group] 1]
-        set now   [group_arrival $group]
+        set now [group_arrival $group]
         if {$now eq ""} {
             continue
         }
         set first $now
+        set cell  [expr {$group eq "tiles" ? $htree_tap_buffer : $htree_delay_cell}]
         for {set stage 0} {$stage < $htree_delay_limit && $target - $now >= $htree_delay_tolerance} {incr stage} {
-            foreach root $roots {
+            foreach root [lindex [dict get $groups $group] 1] {
                 lassign $root pins beside
                 lassign [[$block findInst $beside] getLocation] x y
-                set cell [expr {$group eq "tiles" ? $htree_tap_buffer : $htree_delay_cell}]
                 insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
                     -location [list [microns $x] [microns $y]] -buffer_name clock_delay -net_name htree_delay
-                incr delay_count
                 incr added
             }
             estimate_parasitics -placement
             set now [group_arrival $group]
         }
-        puts [format "Delay stages  %2d  %.3f -> %.3f ns against %.3f  %s" $stage $first $now $target $group]
+        if {$stage > 0} {
+            puts [format "Delay stages  %2d  %.3f -> %.3f ns  %s" $stage $first $now $group]
+        }
     }
     if {$added == 0} {
         break
     }
-    report_groups
 }
-puts "Delay cells  $delay_count"
 
-# Delay stages stand together, so their nets need not climb to the trunk's layers
+# Delay stages stand together, so their nets need neither the trunk's layers
+# nor its wide rule, which at the split took the tracks that the supply
+# pair's vias leave
 foreach net [$block getNets] {
     if {[string match htree_delay* [$net getName]]} {
         set_net_routing -reset [get_nets [$net getName]]
+        $net setNonDefaultRule NULL
     }
 }
-foreach inst [$block getInsts] {
-    if {[string match clock_* [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
-
+set_dont_touch [get_cells clock_*]
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -706,10 +674,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 add_shift_mode $shift_sdc
-
 estimate_parasitics -placement
-report_clock_latency
-set tree_area [cell_area]
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -718,11 +683,9 @@ set tree_area [cell_area]
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
-set setup_area [cell_area]
+# Hold, then setup again
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set hold_area [cell_area]
 repair_timing -setup -setup_margin $setup_margin
-set repaired_area [cell_area]
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -732,23 +695,14 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-puts [format "Clock tree runtime  %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
-
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-report_clock_latency
-report_groups
-
-puts [format "Cell area  placed %.0f  tree %+.0f  setup %+.0f  hold %+.0f  setup again %+.0f um2" \
-    $placed_area [expr {$tree_area - $placed_area}] [expr {$setup_area - $tree_area}] \
-    [expr {$hold_area - $setup_area}] [expr {$repaired_area - $hold_area}]]
-puts [format "Hold cells  %.0f um2, %.1f%% of the cell area" [expr {$hold_area - $setup_area}] \
-    [expr {100.0 * ($hold_area - $setup_area) / $repaired_area}]]
-
 report_scenes
+
+# Slack and worst paths
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -105,11 +105,6 @@ set htree_layers            Metal5-TopMetal1
 set htree_buffer            sg13g2_buf_16
 set htree_tap_buffer        sg13g2_buf_16
 set htree_branch_buffer     sg13g2_buf_8
-set htree_root_inset        40.0
-set htree_trunk_span        800.0
-set htree_arm_offset        14.0
-set htree_common_offset     24.0
-set htree_branch_spacing    8.0
 set htree_match_length      2.0
 
 # Branches are delayed to the tile registers' insertion in whole stages
