@@ -573,10 +573,14 @@ tile's supply pins.
 The top places the tiles 2 x 2 around a horizontal spine. Tiles 0 and 1 are in
 R0 above the spine and tiles 2 and 3 in R180 below it, so that every port edge
 faces the spine and the statistics chain closes as a ring. The vertical channel
-between tiles is 40 um. The spine is about 360 um high and the first die about
-3,180 x 2,480 um. The FIFO macro (685 um wide) sits in the middle of the spine,
-west of the die centre, with the dispatcher beside it and the rotation
-controller at the centre, equidistant from the four ``rot_`` pin groups. The
+between tiles is at most 40 um, built as 39.84 um (83 sites). The spine is about
+360 um high and the first die about 3,180 x 2,480 um. The FIFO macro (685 um
+wide) sits in the middle of the spine, west of the die centre with its east
+edge at the centre, with the dispatcher beside it and the rotation controller
+at the centre, equidistant from the four ``rot_`` pin groups. The FIFO covers
+the east 188 um of the pin groups of tiles 0 and 2, whose wires run through
+the bands above and below it. With the FIFO 100 um further west it covered
+288 um of them, and the band under it overflowed in global routing. The
 ``ev_`` pins and ``sensor_clk`` sit at the west end of the die. The register
 block, the merge output and the ``m_axis_``, ``s_axil_``, ``core_clk`` and
 ``axil_clk`` pins sit at the east end.

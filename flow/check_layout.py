@@ -20,9 +20,7 @@ ASPECT_RATIO          = 1.5
 ASPECT_TOLERANCE      = 0.01
 FILL                  = ("sg13g2_fill", "sg13g2_decap")
 
-# The channel between tiles lies on the site grid, so it may miss 40 um by a site
-TILE_CHANNEL          = 40.0
-SITE_WIDTH            = 0.48
+TILE_CHANNEL_MAX      = 40.0
 
 # Each level's share of the 3% static drop
 IR_SHARE_PCT          = 1.5
@@ -138,8 +136,8 @@ def check_channels(design, masters, settings, report):
         tiles.sort()
         for (_, west), (_, east) in zip(tiles, tiles[1:]):
             gap = floorplan.box(design, masters, east)[0] - floorplan.box(design, masters, west)[2]
-            report.check(f"channel {west} {east}", abs(gap - TILE_CHANNEL) <= SITE_WIDTH,
-                         f"{gap:.2f} um, target {TILE_CHANNEL:.0f} um within one site")
+            report.check(f"channel {west} {east}", 0.0 < gap <= TILE_CHANNEL_MAX,
+                         f"{gap:.2f} um, at most {TILE_CHANNEL_MAX:.2f} um")
 
 
 def check_layers(level, def_file, report):

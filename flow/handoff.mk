@@ -76,7 +76,8 @@ $(eval $(call layout_check,yacuiba_ofe,signoff/yacuiba_ofe.toml,$(TOP_SIGNOFF_OU
 LAYOUT_FAULTS := 'FAIL  utilization' 'FAIL  outline' 'FAIL  south pin order' 'FAIL  signal layers used' \
                  'FAIL  feed points VDD' 'FAIL  static drop VDD'
 
-layout-checks-fails: flow/check_layout.py tests/fixtures/bad_tile_routed.def tests/fixtures/bad_tile_report.json
+layout-checks-fails: flow/check_layout.py tests/fixtures/bad_tile_routed.def tests/fixtures/bad_tile_report.json \
+    tests/fixtures/widen_channel.py
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	@if $(PYTHON) flow/check_layout.py --level ofe_tile --def tests/fixtures/bad_tile_routed.def \
 	        --settings flow/ofe_tile/settings.tcl --signoff-report tests/fixtures/bad_tile_report.json \
@@ -89,6 +90,15 @@ layout-checks-fails: flow/check_layout.py tests/fixtures/bad_tile_routed.def tes
 	done
 	@grep -E "^($$(echo $(LAYOUT_FAULTS) | sed 's/ FAIL/|FAIL/g')) " $(LAYOUT_CHECK_DIR)/fixture.log
 	@echo "layout check failed the bad layout, as it should"
+	$(PYTHON) tests/fixtures/widen_channel.py --def $(call toml_file,signoff/yacuiba_ofe.toml,def) --tiles u_tile1 u_tile3 \
+	    --shift 0.48 --output $(LAYOUT_CHECK_DIR)/wide_channel.def
+	@if TILE_VIEWS=$(TILE_VIEW_DIR) $(PYTHON) flow/check_layout.py --level yacuiba_ofe --def $(LAYOUT_CHECK_DIR)/wide_channel.def \
+	        --settings flow/yacuiba_ofe/settings.tcl > $(LAYOUT_CHECK_DIR)/wide_channel.log 2>&1; then \
+	    echo "layout check passed a channel one site too wide"; exit 1; \
+	fi
+	@grep -E "^FAIL  channel u_tile0 u_tile1 +40.32 um" $(LAYOUT_CHECK_DIR)/wide_channel.log \
+	    || { tail -5 $(LAYOUT_CHECK_DIR)/wide_channel.log; echo "layout check missed the 40.32 um channel"; exit 1; }
+	@echo "layout check failed the 40.32 um channel, as it should"
 
 layout-checks:
 	@failed=0; \

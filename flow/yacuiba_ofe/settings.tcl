@@ -23,7 +23,7 @@ set row_height          3.78
 # Tiles 2 x 2 around the spine, port edges facing it, statistics ring
 # 0 -> 1 -> 3 -> 2 closing across the spine at each end
 set tile_cell           ofe_tile
-set tile_channel        40.32
+set tile_channel        39.84
 set spine_height        360.36
 set tile_sites {
     u_tile0 {0 1 R0}
@@ -33,7 +33,7 @@ set tile_sites {
 }
 
 # FIFO in the middle of the spine, its east edge this far west of the centre
-set fifo_offset         100.0
+set fifo_offset         0.0
 set fifo_orientation    R0
 set macro_halo          {10.0 10.0}
 set row_min_width       80.0
