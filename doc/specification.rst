@@ -536,8 +536,9 @@ interface description.
 The tile is a 3:2 rectangle at 52% utilization, counted on the routed tile as
 standard cells (without fill) and macros over the core. Its core area is
 (A_final + 3 x 150,100 um2) / 0.52, where A_final is the synthesized area with
-scan plus about 20% for the clock tree and repair, plus the macro-input hold
-cells. Section 11 derives the outline from the first synthesis.
+scan plus what the clock tree and repair add, plus the macro-input hold
+cells. Section 11 derives the outline from the synthesis and the routed
+tile.
 
 In the R0 frame the port edge is south. The three macros stand in a column
 flush with the west and north edges, all in R0 with their Metal2 pins facing
@@ -732,8 +733,13 @@ the top's die area must not exceed 8,000,000 um2 (four tiles, the spine, one
 channel and the die margin). Both figures are goals of the sign-off limits
 and are read from each routed layout.
 
-The tile outline follows section 7.1 with the area of the C = 4 netlist:
-((256,353 + 41,775 of scan) x 1.2 + 13,000 + 450,307) / 0.52 = 1,578,962 um2,
-built as a core of 1,539.4 x 1,028.2 um (3:2) in a die of 1,549.0 x
-1,035.7 um. The top die follows as 3,198.7 x 2,494.8 um. Both outlines are
-checked again on the first routed tile.
+The first tile outline followed section 7.1 with the area of the C = 4
+netlist, ((256,353 + 41,775 of scan) x 1.2 + 13,000 + 450,307) / 0.52 =
+1,578,962 um2, in a die of 1,549.0 x 1,035.7 um. Once each channel kept its
+own decode, the long write wires and their 369 feed buffers went, and the
+routed tile of run 013 grew by 7% over the synthesized area with scan, plus
+24,246 um2 of hold cells. With these measured figures the outline is
+((258,146 + 40,599) x 1.07 + 24,000 + 450,307) / 0.52 = 1,526,854 um2, built
+as a core of 1,513.4 x 1,009.3 um in a die of 1,523.0 x 1,016.8 um
+(1,548,658 um2). The routed tile fills 51.9% of that core. The top die
+follows as 3,146.4 x 2,457.0 um (7,730,705 um2).

@@ -17,8 +17,10 @@ set block_views  {}
 set floorplan_style     partition
 set aspect_ratio        1.5
 set target_utilization  0.52
-set growth_factor       1.2
-set hold_cell_area      13000
+# Growth over the synthesized area with scan, without hold cells, and the
+# hold cells, as the routed tile of run 013 measured them
+set growth_factor       1.07
+set hold_cell_area      24000
 set die_margin          {4.80 3.78}
 set site_width          0.48
 set row_height          3.78

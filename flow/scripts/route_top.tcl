@@ -115,6 +115,7 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+file delete $build_dir/6_route_congestion.rpt
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -140,7 +141,16 @@ repair_design -case_ports -slew_margin $slew_margin
 global_connect
 detailed_placement
 check_placement -verbose
+file delete $build_dir/6_route_congestion.rpt
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
+
+# Detailed routing starts only from global routes without overflow, which
+# leaves the adjusted tracks free for a later metal-only change. The router
+# writes its report only where a route overflows.
+if {[file exists $build_dir/6_route_congestion.rpt]} {
+    error "global route overflows, see $build_dir/6_route_congestion.rpt"
+}
+puts "Global route  no overflow"
 
 estimate_parasitics -global_routing
 report_worst_slack -max
