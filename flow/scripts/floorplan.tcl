@@ -182,6 +182,23 @@ if {$floorplan_style eq "partition"} {
     }
 }
 
+# The die margin beside the macro column is closed to signals, since every
+# channel signal is meant to leave by its channel's east mouth, and the
+# margin holds only 10 tracks past each macro
+if {$floorplan_style eq "partition"} {
+    set die           [$block getDieArea]
+    set column_bottom [$die yMax]
+    set column_west   [$die xMax]
+    foreach inst [macro_instances] {
+        set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+        set column_west   [expr {min($column_west, [[$inst getBBox] xMin])}]
+    }
+    foreach layer $track_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$die xMin] $column_bottom $column_west [$die yMax]
+    }
+}
+
 # Keep-outs around the macros, for pin access and the channels' hold cells
 lassign $macro_halo halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width

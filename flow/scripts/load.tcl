@@ -132,3 +132,13 @@ proc join_channel_fences {} {
         incr index
     }
 }
+
+# The router keeps the congestion markers of an earlier global route and
+# writes them into the next one's report, so both go before each route
+proc clear_route_congestion {report} {
+    file delete $report
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}

@@ -47,22 +47,7 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The die margin beside the macro column is closed to signals, since every
-# channel signal is meant to leave by its channel's east mouth, and the
-# margin holds only 10 tracks past each macro
-set die           [$block getDieArea]
-set column_bottom [$die yMax]
-set column_west   [$die xMax]
-foreach inst [macro_instances] {
-    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
-    set column_west   [expr {min($column_west, [[$inst getBBox] xMin])}]
-}
-foreach layer $track_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [$die xMin] $column_bottom $column_west [$die yMax]
-}
-
-file delete $build_dir/6_route_congestion.rpt
+clear_route_congestion $build_dir/6_route_congestion.rpt
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
@@ -83,7 +68,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 join_channel_fences
 detailed_placement
-file delete $build_dir/6_route_congestion.rpt
+clear_route_congestion $build_dir/6_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -115,7 +115,7 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-file delete $build_dir/6_route_congestion.rpt
+clear_route_congestion $build_dir/6_route_congestion.rpt
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -141,7 +141,7 @@ repair_design -case_ports -slew_margin $slew_margin
 global_connect
 detailed_placement
 check_placement -verbose
-file delete $build_dir/6_route_congestion.rpt
+clear_route_congestion $build_dir/6_route_congestion.rpt
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
 
 # Detailed routing starts only from global routes without overflow, which
