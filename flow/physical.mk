@@ -48,13 +48,15 @@ $(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb 
 
 $(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6))
 $(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb)
+$(call layout_stage,$(1),7_eco,flow/scripts/eco.tcl,$(BUILD)/$(1)/6_route.odb flow/scripts/modes.tcl constraints/$(1)/shift.sdc)
 
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
 $(1)-cts: $(BUILD)/$(1)/$(3).odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco
 endef
 
 TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
@@ -74,10 +76,10 @@ $(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top
 TILE_GDS      := $(BUILD)/ofe_tile/ofe_tile.gds
 GDS_TECH_DIR  := $(BUILD)/ofe_tile/gds_tech
 
-$(eval $(call content_stamp,ofe_tile-gds,$(BUILD)/ofe_tile/6_route.def flow/scripts/gds.py,$(TILE_MACROS)))
+$(eval $(call content_stamp,ofe_tile-gds,$(BUILD)/ofe_tile/7_eco.def flow/scripts/gds.py,$(TILE_MACROS)))
 
 $(TILE_GDS): $(STAMPS)/ofe_tile-gds.sha256
-	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/ofe_tile/6_route.def --top ofe_tile --tech-dir $(GDS_TECH_DIR) \
+	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/ofe_tile/7_eco.def --top ofe_tile --tech-dir $(GDS_TECH_DIR) \
 	    --macros $(TILE_MACROS) --output $@ > $(BUILD)/ofe_tile/7_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/ofe_tile/7_gds.log; exit 1; }
 	@tail -1 $(BUILD)/ofe_tile/7_gds.log
@@ -93,11 +95,11 @@ ofe_tile-final: ofe_tile-route ofe_tile-gds $(IMAGE_DIR)/ofe_tile_routed.png
 
 TOP_GDS := $(BUILD)/yacuiba_ofe/yacuiba_ofe.gds
 
-$(eval $(call content_stamp,yacuiba_ofe-gds,$(BUILD)/yacuiba_ofe/6_route.def $(TILE_GDS) $(TILE_VIEW_DIR)/ofe_tile.lef \
+$(eval $(call content_stamp,yacuiba_ofe-gds,$(BUILD)/yacuiba_ofe/7_eco.def $(TILE_GDS) $(TILE_VIEW_DIR)/ofe_tile.lef \
     flow/scripts/gds_top.py,$(TOP_MACROS)))
 
 $(TOP_GDS): $(STAMPS)/yacuiba_ofe-gds.sha256
-	$(PYTHON) flow/scripts/gds_top.py --def $(BUILD)/yacuiba_ofe/6_route.def --top yacuiba_ofe \
+	$(PYTHON) flow/scripts/gds_top.py --def $(BUILD)/yacuiba_ofe/7_eco.def --top yacuiba_ofe \
 	    --tech-dir $(BUILD)/yacuiba_ofe/gds_tech --macros $(TOP_MACROS) \
 	    --block ofe_tile $(TILE_VIEW_DIR)/ofe_tile.lef $(TILE_GDS) --output $@ > $(BUILD)/yacuiba_ofe/7_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/yacuiba_ofe/7_gds.log; exit 1; }
@@ -119,8 +121,8 @@ clock-check: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS)
 	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/clock_check.log
 
 # The same figures on the routed top, with its extracted parasitics
-clock-check-routed: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS) $(BUILD)/yacuiba_ofe/6_route.odb
-	$(call level_environment,yacuiba_ofe) CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_STAGE=6_route $(PNR) flow/check_clock.tcl \
+clock-check-routed: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS) $(BUILD)/yacuiba_ofe/7_eco.odb
+	$(call level_environment,yacuiba_ofe) CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_STAGE=7_eco $(PNR) flow/check_clock.tcl \
 	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/clock_check_routed.log
 
 # The check must fail on limits that no tree meets
@@ -148,7 +150,7 @@ yacuiba_ofe-final: yacuiba_ofe-route yacuiba_ofe-gds clock-check clock-check-rou
 
 # The views come from the routed tile once it exists, else from the placed
 # one, which is as far as continuous integration builds
-TILE_ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/ofe_tile/6_route.odb),6_route,4_place)
+TILE_ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/ofe_tile/7_eco.odb),7_eco,4_place)
 
 # Each corner's view is written in a session of its own
 define abstract_corner
@@ -185,9 +187,9 @@ $(IMAGE_DIR)/$(1)_$(3).png: $(BUILD)/$(1)/$(2).def flow/scripts/picture.tcl
 endef
 
 $(eval $(call picture,ofe_tile,4_place,placed,))
-$(eval $(call picture,ofe_tile,6_route,routed,))
+$(eval $(call picture,ofe_tile,7_eco,routed,))
 $(eval $(call picture,yacuiba_ofe,4_place,placed,$(TILE_VIEW_DIR)/ofe_tile.lef))
-$(eval $(call picture,yacuiba_ofe,6_route,routed,$(TILE_VIEW_DIR)/ofe_tile.lef))
+$(eval $(call picture,yacuiba_ofe,7_eco,routed,$(TILE_VIEW_DIR)/ofe_tile.lef))
 
 # The H-tree is drawn with rulers, which only the viewer's window offers. A
 # script that stops leaves the window open, hence the time limit.

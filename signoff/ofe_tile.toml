@@ -8,7 +8,7 @@ design = "designs/ofe_tile.json"
 
 [files]
 synth = "build/ofe_tile/synth/ofe_tile.v"
-def   = "build/ofe_tile/6_route.def"
+def   = "build/ofe_tile/7_eco.def"
 gds   = "build/ofe_tile/ofe_tile.gds"
 
 # ==============================================================

@@ -8,7 +8,7 @@ design = "designs/yacuiba_ofe.json"
 
 [files]
 synth = "build/yacuiba_ofe/synth/yacuiba_ofe.v"
-def   = "build/yacuiba_ofe/6_route.def"
+def   = "build/yacuiba_ofe/7_eco.def"
 gds   = "build/yacuiba_ofe/yacuiba_ofe.gds"
 
 # ==============================================================

@@ -1,0 +1,250 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the extracted routed layout
+# ----------------------------------------------------------------------------
+
+source flow/scripts/load.tcl
+source flow/scripts/modes.tcl
+
+set start [clock milliseconds]
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners, functional and shift modes
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach cell $macro_cells {
+    read_lef $kit/sg13g2_sram/lef/$cell.lef
+}
+foreach {block_cell lef} [block_lefs] {
+    read_lef $lef
+}
+foreach corner {slow fast} {
+    array set suffix $corner_suffix($corner)
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix(stdcell).lib
+    foreach cell $macro_cells {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${cell}_$suffix(sram).lib
+    }
+    foreach block_cell [dict keys $block_views] {
+        read_liberty -corner $corner [block_liberty $block_cell $corner]
+    }
+}
+read_db $build_dir/6_route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+add_shift_mode [file join [file dirname $::env(SDC)] shift.sdc]
+source $platform/setRC.tcl
+
+# The shift mode is timed with the scan enable and the test mode free, as
+# the repair stages time it. Held constant, their nets escape the timer's
+# limit checks, which sign-off still makes on them.
+set_mode shift
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
+set_mode func
+
+set block [ord::get_db_block]
+
+# Clock gates, bus holders and antenna diodes stay out of repair
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+set scenes    {slow fast shift_slow shift_fast}
+set spef_file $build_dir/7_eco.spef
+
+proc extract_timing {} {
+    global platform spef_file
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $spef_file
+    read_spef $spef_file
+}
+
+proc violation_count {scene check} {
+    sta::redirect_string_begin
+    report_check_types -scenes $scene -$check -violators
+    return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+# Worst and total slack of each scene and the limit violations, as a list
+# of what fails
+proc timing_summary {title} {
+    global scenes
+    set failures {}
+    puts "ECO timing $title"
+    puts [format "  %-12s %10s %10s %10s %10s %6s %6s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS" slew cap]
+    foreach name $scenes {
+        set scene [sta::find_scene $name]
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+        set hold  [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+        set setup_total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+        set hold_total  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
+        set slew [violation_count $name max_slew]
+        set cap  [violation_count $name max_capacitance]
+        puts [format "  %-12s %+10.3f %10.3f %+10.3f %10.3f %6d %6d" $name $setup $setup_total $hold $hold_total $slew $cap]
+        if {$setup < 0} { lappend failures setup }
+        if {$hold < 0}  { lappend failures hold }
+        if {$slew > 0}  { lappend failures max_slew }
+        if {$cap > 0}   { lappend failures max_capacitance }
+    }
+    return [lsort -unique $failures]
+}
+
+proc standard_cells {} {
+    set result {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isFiller]} {
+            lappend result $inst
+        }
+    }
+    return $result
+}
+
+extract_timing
+set failures [timing_summary "on the routed layout"]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {$failures eq {}} {
+    puts "ECO nothing fails on extracted parasitics, so the routed layout is kept unchanged"
+} else {
+    puts "ECO repairs  [join $failures {, }]"
+    remove_fillers
+
+    # Cells and net pins before the edits
+    set cells_before [dict create]
+    foreach inst [standard_cells] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins_before [$net getName] [lsort $pins]
+    }
+
+    # Each repair aims 30 ps past zero, which the new wires of the changed
+    # nets may take back
+    global_route -start_incremental
+    if {"max_slew" in $failures || "max_capacitance" in $failures} {
+        repair_design
+    }
+    if {"setup" in $failures} {
+        set eco_setup_margin 0.03
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {"hold" in $failures} {
+        set eco_hold_margin 0.03
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+
+    # Only new, resized and moved cells are legalized
+    set locked {}
+    foreach inst [standard_cells] {
+        set name [$inst getName]
+        set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_channel_fences
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Cells that are new, resized or moved
+    set added   0
+    set resized 0
+    set changed [dict create]
+    foreach inst [standard_cells] {
+        set name [$inst getName]
+        set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $cells_before $name]} {
+            incr added
+            dict set changed $name 1
+        } elseif {[dict get $cells_before $name] ne $now} {
+            if {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+                incr resized
+            }
+            dict set changed $name 1
+        }
+    }
+    set removed [expr {[dict size $cells_before] + $added - [llength [standard_cells]]}]
+
+    # The wires of every net whose pins changed or moved are routed again
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins  {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [[$iterm getInst] getName]
+            lappend pins $inst/[[$iterm getMTerm] getName]
+            if {[dict exists $changed $inst]} {
+                set moved 1
+            }
+        }
+        set name [$net getName]
+        if {!$moved && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [lsort $pins]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "ECO cells  $added added, $removed removed, $resized resized, $rerouted nets routed again"
+
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+
+    # New wires can break antenna rules where the old ones did not
+    if {[check_antennas] > 0} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+    }
+
+    # Plain fill only: the decap cells break Metal1 spacing (M1.b) by their rails
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+puts [format "ECO runtime  %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+save_stage 7_eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+if {$failures ne {}} {
+    check_antennas
+    extract_timing
+    set remaining [timing_summary "after repair"]
+    if {$remaining eq {}} {
+        puts "ECO result  nothing fails"
+    } else {
+        puts "ECO result  still failing: [join $remaining {, }]"
+    }
+}
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -fields {slew cap fanout}
