@@ -178,6 +178,7 @@ sim: $(SIM_PROGRAM)
 # ============================================================================
 
 -include flow/physical.mk
+include flow/views.mk
 
 # The netlist of the last layout stage, for the equivalence proof
 TILE_LAYOUT_DB      ?= $(BUILD)/ofe_tile/4_place.odb

@@ -147,6 +147,11 @@ $(foreach corner,$(PHYSICAL_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/o
 
 HANDOFF_VIEWS += $(HANDOFF_DIR)/ofe_tile/ofe_tile.lef $(foreach corner,$(PHYSICAL_CORNERS),$(HANDOFF_DIR)/ofe_tile/ofe_tile_$(corner).lib)
 
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/yacuiba_ofe/yacuiba_ofe.lef,$(TOP_VIEW_DIR)/yacuiba_ofe.lef))
+$(foreach corner,$(PHYSICAL_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/yacuiba_ofe/yacuiba_ofe_$(corner).lib,$(TOP_VIEW_DIR)/yacuiba_ofe_$(corner).lib)))
+
+HANDOFF_VIEWS += $(HANDOFF_DIR)/yacuiba_ofe/yacuiba_ofe.lef $(foreach corner,$(PHYSICAL_CORNERS),$(HANDOFF_DIR)/yacuiba_ofe/yacuiba_ofe_$(corner).lib)
+
 # A view of the last sign-off run that is missing names the run to make
 $(TILE_SIGNOFF_OUT)/%:
 	@echo "$@ is missing: run the tile's whole sign-off (make signoff-run-tile)"; exit 1
@@ -156,7 +161,7 @@ $(TOP_SIGNOFF_OUT)/%:
 
 # The tile's views are always those of its routed database
 handoff:
-	$(SUBMAKE) TILE_ABSTRACT_STAGE=6_route handoff-views
+	$(SUBMAKE) TILE_ABSTRACT_STAGE=7_eco handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
@@ -172,8 +177,8 @@ handoff-views: $(HANDOFF_VIEWS)
 # first, and the top on the tile's routed views. Each whole run has its own
 # folder. The project's own checks then run on the routed layouts. Every
 # step runs whatever the others do, and the closing line counts them.
-ROUTED_LAYOUT := TILE_ABSTRACT_STAGE=6_route TILE_LAYOUT_DB=$(BUILD)/ofe_tile/6_route.odb \
-                 TILE_LAYOUT_NETLIST=$(BUILD)/ofe_tile/6_route.v TOP_SCAN_DB=$(BUILD)/yacuiba_ofe/6_route.odb
+ROUTED_LAYOUT := TILE_ABSTRACT_STAGE=7_eco TILE_LAYOUT_DB=$(BUILD)/ofe_tile/7_eco.odb \
+                 TILE_LAYOUT_NETLIST=$(BUILD)/ofe_tile/7_eco.v TOP_SCAN_DB=$(BUILD)/yacuiba_ofe/7_eco.odb
 
 signoff-build-tile:
 	$(SUBMAKE) $(call toml_files,signoff/ofe_tile.toml)
