@@ -424,6 +424,25 @@ C    P       Match (cycles)     Limit (700 / C)
 4    2       about 75           175
 ===  ======  =================  ====================
 
+A match takes a fixed time when its event finds the engine idle and the input
+queue empty, and no other event reaches the tile before the word is queued.
+With ``m_axis_tready`` high and no other word in the merge, the times at C = 4
+are given in the following table.
+
+===========================================================  ===================
+Interval                                                     ``core_clk`` cycles
+===========================================================  ===================
+Pop of the event to its flow word entering the output queue  75
+``evt_valid`` to ``flow_valid`` at the tile's pins           79
+``sensor_clk`` edge after the acceptance on ``ev_`` to the   90
+``core_clk`` edge that takes the word on ``m_axis_``
+===========================================================  ===================
+
+The last interval counts ``core_clk`` edges from the ``sensor_clk`` edge that
+moves the FIFO's write pointer, so the crossing adds no cycle to it. Only a
+``core_clk`` edge inside the synchronizer's setup and hold window of that edge
+can add one.
+
 The bench measures the figure ``match_cycles`` from the port, from the
 acceptance of an event on ``ev_`` to its word on ``m_axis_``. This includes
 the link, the FIFO crossing, the dispatcher and the merge (about 15 cycles), so

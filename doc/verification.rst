@@ -103,8 +103,8 @@ Code  Operation          Action of the bench
                          of cycles without a stream word
 4     ready              ``m_axis_tready`` low, high or random
 5     account            compare words and counters with the expected file
-6     mark               match-time probe, event-rate measurement, full-rate
-                         burst or full-FIFO check
+6     mark               match-time probe, latency probe, event-rate
+                         measurement, full-rate burst or full-FIFO check
 7     wait rotation      poll ``ROTATION_COUNT`` until it reaches the value
 8     delay              wait the given number of ``core_clk`` cycles
 9     reset              pulse ``core_rst_n`` for 30 cycles
@@ -181,6 +181,10 @@ The bench checks the following at all times.
 * ``m_axis_tvalid`` and ``m_axis_tdata`` hold until the word moves.
 * A probe's word arrives within 700 / C ``core_clk`` cycles of its
   acceptance, even when the probe reaches its tile during a sweep.
+* A latency probe's word is taken on the 90th ``core_clk`` edge after the
+  ``sensor_clk`` edge that follows its acceptance, as section 5 of the
+  specification gives it. A probe whose ``sensor_clk`` edge lies within 0.1 ns
+  of a ``core_clk`` edge is left out, and at least 32 must be checked.
 * ``m_axis_tvalid`` is low from the third ``core_clk`` edge after
   ``core_rst_n`` falls, and ``ev_ready`` from the third ``sensor_clk`` edge
   after ``sensor_rst_n`` falls.
@@ -220,8 +224,12 @@ Run               Coverage                                    Check             
                   match-time probes in each tile, 720 events
                   for tile 0 back to back
 ``match``         a 1-pixel edge at 6 pixels a slice, an      paced probes expect the half, quarter     DR-1, SR-1
-                  edge at 8 pixels a slice with a probe at    and full scale
-                  x = 64, a dense texture at 1 pixel a slice
+                  edge at 8 pixels a slice with a probe at    and full scale, then every latency
+                  x = 64, a dense texture at 1 pixel a        probe's word at exactly 90 cycles
+                  slice, then the ``latency`` case with a
+                  texture in each tile and 36 paced latency
+                  probes, nine in each tile, each meeting
+                  an idle tile
 ``halo``          an anti-diagonal edge moving (1, 1) in      every quadrant reports (2, 0); probes     DR-12, SR-5
                   each quadrant, a texture across the         at the four centre pixels see an event
                   centre, events at the sensor edges and      that waited for a busy tile queue
@@ -296,3 +304,84 @@ Figure                            Measurement
                                   on ``m_axis_``, over one probe in each tile
 ``FIGURE candidate_columns``      C as section 11 of the specification gives it
 ================================  ==============================================
+
+6. Mutant survivors
+===================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic at each level, and runs every run of the bench on each. The
+survivors of the current draw and their answers are given in the following
+table.
+
+=====  ======================================================  ================
+Level  Mutant                                                  Answer
+=====  ======================================================  ================
+tile   ``stale_slot`` forced high (``tile_slice_writer``)      ``latency`` case
+tile   upper bound on a window word's column forced true       argument
+       (``tile_block_fetcher``)
+tile   ``evt_credit`` without reset (``tile_input_queue``)     argument
+top    ``~flush`` dropped from the set-pixel count's           proof
+       ``sum_valid`` (``tile_block_fetcher``, tile 1)
+top    ``since_pop`` without reset (``tile_slice_writer``,     argument
+       tile 2)
+=====  ======================================================  ================
+
+6.1 Latency case
+----------------
+
+``stale_slot`` forced high makes the fetcher hold its reads of the previous
+macro in the two cycles after every first write of an event. A match that
+meets an idle tile then starts its reads 2 cycles late, and its word is taken
+on the 92nd edge instead of the 90th. The ``latency`` case, run after the
+``match`` case, checks the latency of section 5 of the specification on every
+probe and fails on this mutant.
+
+6.2 Set-pixel count
+-------------------
+
+With ``~flush`` dropped, a rotation in the first scoring pass of a scale lets
+the count take one more row, and ``set_count`` may then load that count two
+cycles after the rotation. The selector reads ``set_count`` only while a
+scale's best candidate is valid, and ``set_count`` is the only path from the
+count to the outputs. Every scale of a later match counts its block rows 0 to
+8 from a fresh sum and loads ``set_count`` before its best candidate is valid.
+
+A proof settles this for every input. The harness holds the unmodified match
+engine (C = 4) with all its inputs free and every trace starting in reset. It
+copies the count path with the mutant beside it, fed from the engine's block
+row, count strobes and rotation, and asserts that the two values of
+``set_count`` agree in every cycle in which the selector's scale input is
+valid. The clock gates are the kit cell modelled as a latch and an AND gate,
+and the proof runs with both clock edges. Property-directed reachability
+proves the assertion in 54 s. The same harness fails with the assertion
+required in every cycle, with a trace in which a rotation falls in the counting
+pass, and it fails when the copied count never restarts its sum.
+
+6.3 Arguments
+-------------
+
+The three remaining survivors hold the design's outputs for every input and
+every start state of the registers, and no test can catch them. The reasons
+are the following.
+
+* The window word's column bound matters only for a column at or beyond the
+  scale's W words. The window's first word column is (u_s - 7) >> 3, and its
+  third column is used only when (u_s + 1) mod 8 is at least 2. The third
+  column reaches W only for u_s of at least 159, 79 and 39 at the three
+  scales, and an owned event has u_s of at most those values, where
+  (u_s + 1) mod 8 is 0. The extra word is then read into a capture register
+  whose pixels no window column selects, and a read never displaces a write
+  of the same macro.
+* Without its reset, ``evt_credit`` loads the queue's pop on every edge. The
+  tile's reset clears the queue level at once, so pop is 0 and the register
+  is 0 from the first ``core_clk`` edge of the tile's reset. The tile enters and
+  leaves reset 2 cycles after the dispatcher, through the top's reset register
+  and the tile's pin register. The dispatcher clears its credit count and its
+  credit register while it is in reset, so a value from before the reset never
+  reaches a credit count. This holds for every reset of at least 3 cycles.
+* Without its reset, ``since_pop`` counts up to 6 and holds there while no
+  event is popped, and 6 is its reset value. The input queue is empty while the
+  tile is in reset, so from any start value the counter reaches 6 within 7
+  cycles of the reset's start and agrees with the reset design from then on.
+  This holds for every reset of at least 7 cycles, and the specification's
+  minimum is 24.

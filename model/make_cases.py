@@ -35,6 +35,7 @@ MARK_MATCH_TIME = 1
 MARK_EVENT_RATE = 2
 MARK_NO_GAP = 3
 MARK_FULL = 4
+MARK_LATENCY = 5
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -987,8 +988,51 @@ def rotation_by_tile(case):
         case.event(*last, gap=700, paced=True)
 
 
+def case_latency():
+    """Paced probes in every tile whose words must arrive with the exact latency."""
+    case = Case("latency", "exact latency of matches that meet an idle tile", 41)
+    configure(case, 64)
+    case.reset_core()
+    rng = case.random
+    dots = texture(rng, 14, 14, 0.35)
+    origins = [(50, 40), (250, 40), (50, 180), (250, 180)]
+    velocities = [(1, 1), (-1, 0), (0, -1), (-1, 1)]
+    renderings = []
+    for k in range(5):
+        pixels = []
+        for origin, velocity in zip(origins, velocities):
+            pixels += placed(dots, origin, velocity, k)
+        renderings.append(list(dict.fromkeys(pixels)))
+
+    for index, pixels in enumerate(renderings):
+        probes = []
+        if index >= 2:
+            for origin, velocity in zip(origins, velocities):
+                ox = origin[0] + velocity[0] * index
+                oy = origin[1] + velocity[1] * index
+                probes += pick(rng, pixels, 3, lambda p: ox + 4 <= p[0] <= ox + 9
+                               and oy + 4 <= p[1] <= oy + 9)
+        size = len(set(pixels) | set(probes)) + 1
+        if case.engine.current_n != size:
+            case.settle(300)
+            case.write(model.THRESHOLD, size)
+        probe_set = set(probes)
+        rest = [p for p in pixels if p not in probe_set]
+        rng.shuffle(rest)
+        case.burst(rest)
+        if probes:
+            case.settle(150)
+        for x, y in probes:
+            case.mark(MARK_LATENCY)
+            case.probe(x, y)
+        case.close_slice()
+    case.final_checks()
+    return case
+
+
 CASES = (case_smoke, case_workload, case_match, case_halo, case_burst, case_backpressure,
-         case_rotation, case_adaptive, case_traffic, case_texture, case_ties, case_statistics)
+         case_rotation, case_adaptive, case_traffic, case_texture, case_ties, case_statistics,
+         case_latency)
 
 
 def main():

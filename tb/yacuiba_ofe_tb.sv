@@ -52,6 +52,7 @@ module yacuiba_ofe_tb;
     localparam int MARK_EVENT_RATE = 2;
     localparam int MARK_NO_GAP     = 3;
     localparam int MARK_FULL       = 4;
+    localparam int MARK_LATENCY    = 5;
 
     localparam int READY_LOW    = 0;
     localparam int READY_HIGH   = 1;
@@ -72,6 +73,10 @@ module yacuiba_ofe_tb;
     // Section 11 of the specification fixes C; the ports do not show it.
     localparam int CANDIDATE_COLUMNS = 4;
     localparam int MATCH_LIMIT       = 700 / CANDIDATE_COLUMNS;
+
+    // The word of a match that meets an idle tile is taken on this core_clk
+    // edge after the sensor_clk edge that follows the event's acceptance.
+    localparam int MATCH_LATENCY     = 90;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -501,6 +506,12 @@ module yacuiba_ofe_tb;
 
     longint      word_cycles [$];
 
+    bit          latency_armed   = 1'b0;
+    int          latency_stamp   = -1;
+    realtime     latency_time;
+    int          latency_probes  = 0;
+    int          latency_checked = 0;
+
     // matches and distance sums of the words seen, by sequence and tile
     int          slice_matches  [8][4];
     int          slice_distance [8];
@@ -551,6 +562,34 @@ module yacuiba_ofe_tb;
         return text;
     endfunction
 
+    // The write pointer of the event moves on the sensor_clk edge after its
+    // acceptance. A core_clk edge within 0.1 ns of it may see the pointer
+    // either way, so such a probe is left out.
+    task automatic arm_latency(input int stamp);
+        realtime phase_time;
+        if (latency_stamp >= 0) fail($sformatf("latency probe %0d still open", latency_stamp));
+        @(posedge sensor_clk);
+        phase_time = $realtime / core_period - 0.5;
+        phase_time = phase_time - $floor(phase_time);
+        if (phase_time < 0.1 / core_period || phase_time > 1.0 - 0.1 / core_period) begin
+            $display("note: latency probe %0d skipped, sensor_clk edge at a core_clk edge", stamp);
+        end else begin
+            latency_stamp = stamp;
+            latency_time  = $realtime;
+            latency_probes++;
+        end
+    endtask
+
+    task automatic check_latency(input int stamp);
+        int cycles;
+        cycles = int'($ceil(($realtime - latency_time) / core_period));
+        $display("latency %0d core cycles for timestamp %0d", cycles, stamp);
+        if (cycles != MATCH_LATENCY)
+            fail($sformatf("latency %0d core cycles for timestamp %0d, expected %0d", cycles, stamp,
+                           MATCH_LATENCY));
+        latency_checked++;
+    endtask
+
     task automatic word_taken(input logic [63:0] word);
         int stamp;
         int cycles;
@@ -570,6 +609,10 @@ module yacuiba_ofe_tb;
             if (cycles > match_cycles) match_cycles = cycles;
             probe_stamp = -1;
             probes_done++;
+        end
+        if (latency_stamp == stamp) begin
+            check_latency(stamp);
+            latency_stamp = -1;
         end
         if (!check_words) return;
         if ($isunknown(word)) begin
@@ -801,7 +844,11 @@ module yacuiba_ofe_tb;
             operation = stimulus[index];
             case (operation[63:60])
                 OP_EVENT: begin
-                    if (probe_armed) begin
+                    if (latency_armed) begin
+                        latency_armed = 1'b0;
+                        send_event(operation[31:0], int'(operation[47:32]));
+                        fork arm_latency(int'(operation[13:0])); join_none
+                    end else if (probe_armed) begin
                         probe_armed = 1'b0;
                         send_event(operation[31:0], int'(operation[47:32]));
                         probe_stamp = int'(operation[13:0]);
@@ -822,6 +869,7 @@ module yacuiba_ofe_tb;
                 OP_MARK: begin
                     case (int'(operation[7:0]))
                         MARK_MATCH_TIME: probe_armed = 1'b1;
+                        MARK_LATENCY:    latency_armed = 1'b1;
                         MARK_EVENT_RATE: fork measure_event_rate(); join_none
                         MARK_NO_GAP: no_gap_remaining = int'(operation[31:8]);
                         MARK_FULL: begin
@@ -1536,7 +1584,13 @@ module yacuiba_ofe_tb;
                 if (event_cycles < 0.0) fail("event rate not measured");
                 if (probes_done < 4) fail("match time not measured on every probe");
             end
-            "match":        run_case("match");
+            "match": begin
+                run_case("match");
+                run_case("latency");
+                $display("latency probes %0d checked of %0d", latency_checked, latency_probes);
+                if (latency_checked < 32 || latency_checked != latency_probes)
+                    fail("latency not checked on every probe");
+            end
             "halo":         run_case("halo");
             "burst":        run_case("burst");
             "backpressure": run_case("backpressure");
