@@ -248,6 +248,7 @@ early: early-tile early-top
 .PHONY: function-tile function-top early-tile early-top early
 
 include tests/scan/scan.mk tests/reset/reset.mk
+include tests/formal/formal.mk
 include flow/handoff.mk
 
 # ============================================================================
@@ -257,7 +258,8 @@ include flow/handoff.mk
 # Each step runs whatever the others do, and the closing line counts them.
 CI_STEPS := tools-present function-tile function-top synth-tile synth-top sdc-tile sdc-top \
             $(TILE_PLACE_TARGET) equivalence-tile early-tile early-top $(FLOORPLAN_CHECK) \
-            scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails
+            scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails \
+            formal-count formal-count-fails
 
 ci:
 	@passed=0; failed=0; \
@@ -281,6 +283,7 @@ ci:
 all: synth-tile synth-top sdc-tile sdc-top $(PHYSICAL_RESULTS) equivalence-tile
 
 clean:
-	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff
+	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff \
+	    $(BUILD)/formal
 
 .PHONY: all clean

@@ -195,7 +195,7 @@ signoff-run-top:
 	$(SIGNOFF) run signoff/yacuiba_ofe.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
-                 floorplan-checks clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
+                 floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
                  flat-timing
 

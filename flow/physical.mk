@@ -213,6 +213,16 @@ floorplan-check-ofe_tile floorplan-check-yacuiba_ofe: floorplan-check-%: $(BUILD
 	TILE_VIEWS=$(TILE_VIEW_DIR) $(PYTHON) flow/check_floorplan.py --level $* \
 	    --def $(BUILD)/$*/4_place.def --settings flow/$*/settings.tcl | tee $(BUILD)/$*/floorplan_check.log
 
+# The routed layouts must keep the floorplan, the fences and the chains
+floorplan-check-routed-ofe_tile floorplan-check-routed-yacuiba_ofe: floorplan-check-routed-%: \
+    $(BUILD)/%/7_eco.def flow/check_floorplan.py
+	TILE_VIEWS=$(TILE_VIEW_DIR) $(PYTHON) flow/check_floorplan.py --level $* \
+	    --def $(BUILD)/$*/7_eco.def --settings flow/$*/settings.tcl | tee $(BUILD)/$*/floorplan_check_routed.log
+
+floorplan-checks-routed: floorplan-check-routed-ofe_tile floorplan-check-routed-yacuiba_ofe
+
+.PHONY: floorplan-check-routed-ofe_tile floorplan-check-routed-yacuiba_ofe floorplan-checks-routed
+
 # The checker must fail on a layout that is wrong on purpose
 floorplan-check-fails: flow/check_floorplan.py tests/fixtures/bad_tile_placed.def
 	@if $(PYTHON) flow/check_floorplan.py --level ofe_tile --def tests/fixtures/bad_tile_placed.def \

@@ -90,6 +90,12 @@ copied count that never restarts its sum            fails     counterexample at 
 The two failing variants show that the harness reaches the selector's reads
 and that the mutant does change ``set_count`` after an abandoned match.
 
+The harness is kept in ``tests/formal``. A script there writes the engine
+copy from the RTL at every run and stops if the RTL no longer has the text it
+expects.
+``make formal-count`` runs the proof and ``make formal-count-fails`` the two
+failing variants.
+
 Arguments
 =========
 
