@@ -250,6 +250,7 @@ early: early-tile early-top
 include tests/scan/scan.mk tests/reset/reset.mk
 include tests/formal/formal.mk
 include flow/handoff.mk
+include flow/antenna.mk
 
 # ============================================================================
 # Continuous integration
@@ -259,7 +260,7 @@ include flow/handoff.mk
 CI_STEPS := tools-present function-tile function-top synth-tile synth-top sdc-tile sdc-top \
             $(TILE_PLACE_TARGET) equivalence-tile early-tile early-top $(FLOORPLAN_CHECK) \
             scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails \
-            formal-count formal-count-fails
+            formal-count formal-count-fails antenna-check-fails
 
 ci:
 	@passed=0; failed=0; \

@@ -7,6 +7,9 @@ SIGNOFF_RUNS     := $(BUILD)/signoff-runs
 TILE_SIGNOFF_OUT ?= $(SIGNOFF_RUNS)/ofe_tile.full
 TOP_SIGNOFF_OUT  ?= $(SIGNOFF_RUNS)/yacuiba_ofe.full
 
+# Whole runs hold the release bars, under which nothing may stay open
+SIGNOFF_FLAGS    ?= --release
+
 # Steps run in a make of their own read the same makefiles
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -188,16 +191,16 @@ signoff-build-top:
 
 signoff-run-tile:
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(SIGNOFF) run signoff/ofe_tile.toml -j $(THREADS) --out $(TILE_SIGNOFF_OUT) 2>&1 | tee $(TILE_SIGNOFF_OUT).log
+	$(SIGNOFF) run signoff/ofe_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(TILE_SIGNOFF_OUT) 2>&1 | tee $(TILE_SIGNOFF_OUT).log
 
 signoff-run-top:
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(SIGNOFF) run signoff/yacuiba_ofe.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
+	$(SIGNOFF) run signoff/yacuiba_ofe.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
-                 flat-timing
+                 flat-timing antenna-check antenna-check-fails
 
 signoff:
 	@passed=0; failed=0; \

@@ -47,7 +47,7 @@ $(call layout_stage,$(1),3_pdn,flow/scripts/pdn.tcl,$(BUILD)/$(1)/2_scan_swap.od
 $(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb flow/scripts/scan_stitch.tcl)
 
 $(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6))
-$(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb)
+$(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb flow/scripts/block_diodes.tcl)
 $(call layout_stage,$(1),7_eco,flow/scripts/eco.tcl,$(BUILD)/$(1)/6_route.odb flow/scripts/modes.tcl constraints/$(1)/shift.sdc)
 
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb

@@ -38,10 +38,6 @@ set_propagated_clock [all_clocks]
 add_shift_mode $shift_sdc
 source $platform/setRC.tcl
 
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-
 # Clock gates, bus holders and antenna diodes stay out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -49,62 +45,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Antennas at the tile pins
 # ----------------------------------------------------------------------------
 
-# The tile's abstract has no antenna values, so the router can't see a long
-# wire into a tile input or out of a tile output. A diode goes beside each
-# tile input and beside each gate that a tile output drives.
-set diode_master [$db findMaster $antenna_diode]
-set diode_count  0
-
-proc add_diode {net x y} {
-    global block dbu diode_master diode_count
-    set inst [odb::dbInst_create $block $diode_master "tile_antenna_$diode_count"]
-    set best  ""
-    set reach 1e12
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set left [expr {min(max(round($x * $dbu), [$box xMin]), [$box xMax] - [$diode_master getWidth])}]
-        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - round($y * $dbu)) + abs($left - round($x * $dbu))}]
-        if {$distance < $reach} {
-            set reach $distance
-            set best  [list $row $left [$box yMin]]
-        }
-    }
-    lassign $best row left bottom
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr diode_count
-}
-
-foreach tile [macro_instances] {
-    if {[[$tile getMaster] getName] ne $tile_cell} {
-        continue
-    }
-    foreach iterm [$tile getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
-                set box [$inst getBBox]
-                add_diode $net [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
-            }
-        }
-    }
-}
-puts "Tile pin antenna diodes  $diode_count"
-
-global_connect
-detailed_placement
-check_placement -verbose
+source flow/scripts/block_diodes.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
