@@ -77,7 +77,7 @@ proc timing_summary {title} {
     global scenes
     set failures {}
     puts "ECO timing $title"
-    puts [format "  %-12s %10s %10s %10s %10s %6s %6s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS" slew cap]
+    puts [format "  %-12s %10s %10s %10s %10s %6s %6s %6s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS" slew cap fanout]
     foreach name $scenes {
         set scene [sta::find_scene $name]
         set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
@@ -86,11 +86,14 @@ proc timing_summary {title} {
         set hold_total  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
         set slew [violation_count $name max_slew]
         set cap  [violation_count $name max_capacitance]
-        puts [format "  %-12s %+10.3f %10.3f %+10.3f %10.3f %6d %6d" $name $setup $setup_total $hold $hold_total $slew $cap]
+        set fanout [violation_count $name max_fanout]
+        puts [format "  %-12s %+10.3f %10.3f %+10.3f %10.3f %6d %6d %6d" $name $setup $setup_total $hold $hold_total \
+            $slew $cap $fanout]
         if {$setup < 0} { lappend failures setup }
         if {$hold < 0}  { lappend failures hold }
         if {$slew > 0}  { lappend failures max_slew }
         if {$cap > 0}   { lappend failures max_capacitance }
+        if {$fanout > 0} { lappend failures max_fanout }
     }
     return [lsort -unique $failures]
 }
@@ -136,7 +139,7 @@ if {$failures eq {}} {
     # Each repair aims 30 ps past zero, which the new wires of the changed
     # nets may take back
     global_route -start_incremental
-    if {"max_slew" in $failures || "max_capacitance" in $failures} {
+    if {"max_slew" in $failures || "max_capacitance" in $failures || "max_fanout" in $failures} {
         repair_design
     }
     if {"setup" in $failures} {
