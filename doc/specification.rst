@@ -760,5 +760,5 @@ routed tile of run 013 grew by 7% over the synthesized area with scan, plus
 24,246 um2 of hold cells. With these measured figures the outline is
 ((258,146 + 40,599) x 1.07 + 24,000 + 450,307) / 0.52 = 1,526,854 um2, built
 as a core of 1,513.4 x 1,009.3 um in a die of 1,523.0 x 1,016.8 um
-(1,548,658 um2). The routed tile fills 51.9% of that core. The top die
+(1,548,658 um2). The routed tile fills 52.1% of that core (run 013). The top die
 follows as 3,146.4 x 2,457.0 um (7,730,705 um2).
