@@ -128,6 +128,16 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
+# handoff_sdc TARGET SOURCE: the mode's constraints with the files that it
+# sources from the project written in, so that the copy stands alone beside
+# the sign-off command's own helper
+define handoff_sdc
+$(1): $(2) $(wildcard $(dir $(2))budget.sdc)
+	@mkdir -p $$(@D)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    sys.stdout.write(re.sub(r"^source (constraints/\S+)$$$$", lambda m: open(m.group(1)).read(), text, flags=re.M))' $$< > $$@
+endef
+
 # handoff_level LEVEL CONFIG SIGNOFF_OUT
 define handoff_level
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(call toml_file,$(2),gds))
@@ -135,7 +145,7 @@ $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(3)/layout/final.v)
 $(foreach pair,$(HANDOFF_CORNERS),
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef,$(3)/parasitics/$(lastword $(subst :, ,$(pair))).spef))
 $(foreach mode,func shift,
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc))
+$(call handoff_sdc,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc))
 
 HANDOFF_VIEWS += $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v \
                  $(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef) \
