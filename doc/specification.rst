@@ -573,8 +573,9 @@ Synthesis builds the channel module as a unit of its own, so that each
 channel keeps its own write decode and the floorplan can fence it with the
 capture registers. Built flat, the three decoders merged into one, which sat
 by the slice writer and sent about 110 signals through each mouth. The
-keep-out round each macro is 10 um, widened to 30 um on the east side, where
-the channel signals turn along the column. The die margin west of the column
+keep-out round each macro is 10 um, widened to 40 um on the east side, where
+the channel signals turn along the column. The clock tree's leaf buffers of
+a channel's registers stand in its fence, by their registers. The die margin west of the column
 is closed to signals, since it holds only 10 tracks past each macro.
 
 The tile's port pins occupy the central 600 um of the south edge, in the order

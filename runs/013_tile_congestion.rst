@@ -42,8 +42,9 @@ The causes, in the order they were found:
    new cells of a channel module to its fence.
 3. The west margin of the column is closed to signals from the floorplan
    on, since every channel signal is meant to leave by its east mouth.
-4. The keep-out east of the macros is 30 um in place of 10 um, which leaves
-   the channel signals a street where they turn along the column.
+4. The keep-out east of the macros is 40 um in place of 10 um, which leaves
+   the channel signals a street where they turn along the column. At 30 um
+   one gcell edge 39 um east of the column still overflowed.
 5. The channel decode no longer drives long wires, so the area that the
    outline allowed for them was gone and the routed tile filled only 50.1%
    of its core. The outline was derived again with the growth and hold area

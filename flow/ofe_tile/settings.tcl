@@ -29,7 +29,7 @@ set row_height          3.78
 set macro_column_edge   west
 set macro_channel       100.0
 set macro_orientation   R0
-set macro_halo          {30.0 10.0}
+set macro_halo          {40.0 10.0}
 set row_min_width       80.0
 
 # Hierarchy levels from a macro up to the module fenced into its channel

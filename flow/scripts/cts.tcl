@@ -78,6 +78,45 @@ foreach inst [macro_instances] {
     puts [format "Macro clock  %-40s  on %-24s  %d pins" [$inst getName] [$net getName] [llength [$net getITerms]]]
 }
 
+# The builder puts the leaf buffers of a channel's registers outside its
+# fence, up to 660 um from them, where the leaf's slew reached 270 ps. Each
+# leaf that clocks only one channel's cells moves to their centre and joins
+# the fence.
+if {$floorplan_style eq "partition"} {
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set groups {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            lappend groups [$inst getGroup]
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set groups [lsort -unique $groups]
+        if {$driver eq "" || [llength $groups] != 1 || [lindex $groups 0] eq "NULL" ||
+            ![string match sg13g2_buf* [[$driver getMaster] getName]] || [$driver getGroup] ne "NULL"} {
+            continue
+        }
+        $driver setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        [lindex $groups 0] addInst $driver
+        incr moved
+    }
+    detailed_placement
+    puts "Channel clock leaves  $moved moved to their registers"
+}
+
 # Port budgets follow the tree, so the constraints are read again once the
 # register arrivals are known
 set ::clock_tree_built 1

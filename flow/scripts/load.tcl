@@ -114,7 +114,9 @@ proc channel_members {inst} {
 }
 
 # Cells that repair adds for a macro's module join its channel fence, since
-# detailed placement otherwise puts them outside it
+# detailed placement otherwise puts them outside it. So do the clock and
+# repair buffers that the tools put inside a channel, which legalization
+# moved up to 600 um away from the registers that they drive.
 proc join_channel_fences {} {
     global floorplan_style
     if {$floorplan_style ne "partition"} {
@@ -127,6 +129,19 @@ proc join_channel_fences {} {
         foreach member [channel_members $inst] {
             if {[$member getGroup] eq "NULL"} {
                 $group addInst $member
+            }
+        }
+        set boxes [[$block findRegion "channel_$index"] getBoundaries]
+        foreach other [$block getInsts] {
+            if {[$other getGroup] ne "NULL" || [[$other getMaster] isBlock] || [$other isFixed]} {
+                continue
+            }
+            lassign [$other getLocation] x y
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $other
+                    break
+                }
             }
         }
         incr index
