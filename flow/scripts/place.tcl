@@ -17,6 +17,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Sites left free on each side of every cell
+set_placement_padding -global -left $placement_padding -right $placement_padding
+
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
 # ----------------------------------------------------------------------------

@@ -94,6 +94,7 @@ set synchronizer_first_stage  {*first_stage*}
 
 set placement_density     0.60
 set placement_seed        1
+set placement_padding     1
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
