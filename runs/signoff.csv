@@ -2,32 +2,32 @@ name,figure,value
 ofe_tile,bench_candidate_columns,4
 ofe_tile,bench_event_cycles,3
 ofe_tile,bench_match_cycles,92
-ofe_tile,cell_area_um2,358662
-ofe_tile,core_area_um2,1.57296e+06
-ofe_tile,die_area_um2,1.59447e+06
+ofe_tile,cell_area_um2,344319
+ofe_tile,core_area_um2,1.52745e+06
+ofe_tile,die_area_um2,1.54866e+06
 ofe_tile,excepted_endpoints,0
 ofe_tile,exceptions,4
-ofe_tile,hold_slack_ns,0.096881
+ofe_tile,hold_slack_ns,0.113801
 ofe_tile,period_ns,8.51
-ofe_tile,power_mw,12.4644
-ofe_tile,setup_slack_ns,0.162907
-ofe_tile,synth_cells,15765
+ofe_tile,power_mw,12.1873
+ofe_tile,setup_slack_ns,0.209429
+ofe_tile,synth_cells,16327
 ofe_tile,timed_endpoints,12950
-ofe_tile,wire_length_um,1.48563e+06
+ofe_tile,wire_length_um,1.11031e+06
 yacuiba_ofe,bench_candidate_columns,4
 yacuiba_ofe,bench_event_cycles,3
 yacuiba_ofe,bench_match_cycles,92
-yacuiba_ofe,cell_area_um2,261263
-yacuiba_ofe,core_area_um2,1.05318e+06
-yacuiba_ofe,die_area_um2,7.93688e+06
+yacuiba_ofe,cell_area_um2,265374
+yacuiba_ofe,core_area_um2,1.03817e+06
+yacuiba_ofe,die_area_um2,7.7307e+06
 yacuiba_ofe,excepted_endpoints,54
 yacuiba_ofe,exceptions,12
-yacuiba_ofe,hold_slack_ns,0.114706
+yacuiba_ofe,hold_slack_ns,0.072583
 yacuiba_ofe,match_column_cycles,368
 yacuiba_ofe,max_delays_ns,8.51
 yacuiba_ofe,period_ns,8.51
-yacuiba_ofe,power_mw,58.8542
-yacuiba_ofe,setup_slack_ns,0.928568
+yacuiba_ofe,power_mw,58.005
+yacuiba_ofe,setup_slack_ns,0.912965
 yacuiba_ofe,synth_cells,7414
 yacuiba_ofe,timed_endpoints,11187
-yacuiba_ofe,wire_length_um,1.27448e+06
+yacuiba_ofe,wire_length_um,1.30607e+06
