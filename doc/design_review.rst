@@ -90,3 +90,39 @@ SR-5   medium    An event for two tiles is written by the idle   A due rotation 
                  k + 1                                           every event credit has returned                 loaded, checked through the
                                                                                                                  following slices' matches
 =====  ========  ==============================================  ==============================================  ==================================
+
+3. Findings of the hand-off review
+==================================
+
+A reading of the signed-off layouts, their checks and their records as a
+block owner's hand-off review found seven misses that no run reported as
+failing. The following table gives each case, its fix and the run that
+covers it.
+
+=====  ========  ==============================================  ==============================================  ==================================
+ID     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==================================
+HR-1   high      The channel between the tiles was 40.32 um      Channel of 83 sites (39.84 um); the layout      run 013; ``make layout-checks``
+                 against a limit of 40 um, and the layout check  check holds a plain maximum of 40 um            and ``make layout-checks-fails``,
+                 passed any gap within one site of 40 um                                                         which fails the top moved back to
+                                                                                                                 40.32 um
+HR-2   medium    Repair on the global routes put 53 tie cells    Every stage that repairs joins new cells of a   run 013; ``make
+                 of the channel modules outside their channel    channel module to its fence; the floorplan      floorplan-checks-routed`` in
+                 fences, and the floorplan check ran only on     check runs on both routed layouts               ``make signoff``
+                 the placed tile
+HR-3   high      The tile went to detailed routing with 104      Each channel keeps its own write decode, the    run 013: 0 gcell edges over
+                 gcell edges over capacity and the top with 6.   west margin is closed, the east keep-out is     capacity at both levels;
+                 Synthesis had merged the three channels'        30 um; the top's delay stages leave the wide    detailed routing refuses to start
+                 decoders into one by the slice writer           rule and the FIFO moves to the die centre       on overflow
+HR-4   medium    The top's router judged a net that crosses a    Diodes beside each tile input and each gate     run 016; ``make antenna-check`` on
+                 tile edge against the tile's abstract pins,     that a tile output drives; the kit's antenna    the merged top GDS in ``make
+                 while the merged GDS joins both parts           deck run in a stricter form on the merged GDS   signoff``
+HR-5   medium    ``stale_slot`` forced high and ``~flush``       The bench checks the match latency              run 014; bench ``test=match``;
+                 ignored in the set-pixel count survived, the    cycle-exactly; the set-pixel count is proved    ``make formal-count`` and ``make
+                 second with a written argument only             to reach no output                              formal-count-fails``
+HR-6   low       Pending rows said that the cell limits          The rows are removed; the specification says    ``signoff run --release``, which
+                 misstate the planned size                       how the outline holds the size                  allows nothing open (run 017)
+HR-7   high      No run held the release bars, and nothing       ``signoff run --release`` on both levels and    runs 017 and 018
+                 followed detailed routing to repair a late      the project's scripts; an ECO stage after
+                 miss                                            detailed routing                                run 015
+=====  ========  ==============================================  ==============================================  ==================================

@@ -16,7 +16,8 @@ above that commit.
 Cell area counts standard cells without the SRAM macros. A dash marks a figure
 that the stage reached does not give. Overflow is that of global placement up
 to placement, and the number of gcell edges over their adjusted capacity in
-global routing after that. From run 007 on, the figures are sign-off's.
+global routing after that. From run 007 on, the figures are sign-off's, but
+runs 013 and 015 give the layout tool's own extracted figures.
 
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC  Cell area (um2)
@@ -36,6 +37,11 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 011  working tree        top           sign-off       +0.93     0         +0.11     6         0    261,260
 011  working tree        both          flat timing    +0.55     0         +0.10     -         -    -
 012  ``fbad4a4``         both          sign-off       +0.16     0         +0.10     -         0    358,662 (tile)
+013  ``028352e``         ``ofe_tile``  route, ECO     +0.18     0         +0.12     0         0    345,455 (C=4)
+013  ``028352e``         top           route, ECO     +0.94     0         +0.14     0         0    -
+014  ``8e23a3d``         both          mutants        -         -         -         -         -    -
+015  working tree        ``ofe_tile``  ECO            +0.35     0         +0.06     -         0    -
+016  ``3ebc239``         top           antenna deck   -         -         -         -         -    -
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -55,4 +61,8 @@ Run    Record                                      Decision
 010    ``010_mutants_answered.rst``                texture, ties and statistics runs; both mutant bars met
 011    ``011_top_signoff.rst``                     top hold margin 0.20 ns; both levels signed off
 012    ``012_make_signoff.rst``                    clean rebuild and SIGNOFF PASS at both levels; design signed off
+013    ``013_tile_congestion.rst``                 channel decode kept per macro; both global routes without overflow
+014    ``014_mutant_cases.rst``                    match latency checked cycle-exactly; set-pixel count proved
+015    ``015_eco_stage.rst``                       ECO stage after detailed routing, shown on three failing tiles
+016    ``016_strict_antenna.rst``                  strict antenna deck on the merged top GDS in make signoff
 =====  ==========================================  =====================================================

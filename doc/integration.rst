@@ -1,0 +1,557 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst
+.. Integration datasheet of the engine for the SoC
+.. ---------------------------------------------------------------------------
+
+==========================================
+Yacuiba-OFE integration datasheet
+==========================================
+
+1. Block and views
+==================
+
+``yacuiba_ofe`` is a hardened block of 3,146.40 x 2,457.00 um that holds the
+whole optical-flow engine. It takes 32-bit sensor events on ``sensor_clk`` at
+its west edge, sends 64-bit flow words on an AXI4-Stream output on
+``core_clk`` at its east edge, and is configured over AXI4-Lite on
+``axil_clk``, also at the east edge. Inside it, four copies of the hardened
+tile ``ofe_tile`` stand 2 x 2 around a horizontal spine, which holds the top's
+own logic and the two-clock FIFO macro. The SoC places the block as one macro.
+It needs the tile's views only to time the block flat or to look inside its
+layout. The functions, ports and registers are given in the specification and
+the interface description.
+
+The views are timed at the corners of the following table. The SRAM macros
+have no Liberty view at -40 C, so the fast views use the kit's SRAM views at
+-55 C. The kit's extraction rules are nominal, and the parasitic views of
+the slow and fast corners scale their capacitance by 1.12 and 0.88.
+
+==========  ========  ===========  =================  ====================
+Corner      Supply    Temperature  SRAM temperature   Parasitics
+==========  ========  ===========  =================  ====================
+slow        1.08 V    125 C        125 C              ``slow_1p08V_125C``
+typ         1.20 V    25 C         25 C               ``typ_1p20V_25C``
+fast        1.32 V    -40 C        -55 C              ``fast_1p32V_m40C``
+==========  ========  ===========  =================  ====================
+
+``make handoff`` collects the views of both levels under ``build/handoff/``
+and lists them with their checksums in ``build/handoff/SHA256SUMS``. The
+following table gives each view with the make target that builds it. The GDS
+comes from each level's final routed database. The LEF and Liberty views are
+written from the same database after extraction, one corner in each session.
+The netlists and parasitics are those of the level's last whole sign-off run,
+and the constraints are copies of the level's two modes.
+``make views-check`` reads each LEF and Liberty view back and times it
+against the routed layout of the same corner.
+
+=====================================  =====  ======  =============================  ===========
+File under ``build/handoff/``          Level  Corner  Built by                       Run
+=====================================  =====  ======  =============================  ===========
+``yacuiba_ofe/yacuiba_ofe.gds``        top    all     ``make yacuiba_ofe-gds``       release run
+``yacuiba_ofe/yacuiba_ofe.lef``        top    all     ``make yacuiba_ofe-abstract``  release run
+``yacuiba_ofe/yacuiba_ofe_slow.lib``   top    slow    ``make yacuiba_ofe-abstract``  release run
+``yacuiba_ofe/yacuiba_ofe_typ.lib``    top    typ     ``make yacuiba_ofe-abstract``  release run
+``yacuiba_ofe/yacuiba_ofe_fast.lib``   top    fast    ``make yacuiba_ofe-abstract``  release run
+``yacuiba_ofe/yacuiba_ofe.v``          top    all     ``make signoff-run-top``       release run
+``yacuiba_ofe/yacuiba_ofe_slow.spef``  top    slow    ``make signoff-run-top``       release run
+``yacuiba_ofe/yacuiba_ofe_typ.spef``   top    typ     ``make signoff-run-top``       release run
+``yacuiba_ofe/yacuiba_ofe_fast.spef``  top    fast    ``make signoff-run-top``       release run
+``yacuiba_ofe/yacuiba_ofe_func.sdc``   top    all     ``make handoff``               release run
+``yacuiba_ofe/yacuiba_ofe_shift.sdc``  top    all     ``make handoff``               release run
+``ofe_tile/ofe_tile.gds``              tile   all     ``make ofe_tile-gds``          release run
+``ofe_tile/ofe_tile.lef``              tile   all     ``make ofe_tile-abstract``     release run
+``ofe_tile/ofe_tile_slow.lib``         tile   slow    ``make ofe_tile-abstract``     release run
+``ofe_tile/ofe_tile_typ.lib``          tile   typ     ``make ofe_tile-abstract``     release run
+``ofe_tile/ofe_tile_fast.lib``         tile   fast    ``make ofe_tile-abstract``     release run
+``ofe_tile/ofe_tile.v``                tile   all     ``make signoff-run-tile``      release run
+``ofe_tile/ofe_tile_slow.spef``        tile   slow    ``make signoff-run-tile``      release run
+``ofe_tile/ofe_tile_typ.spef``         tile   typ     ``make signoff-run-tile``      release run
+``ofe_tile/ofe_tile_fast.spef``        tile   fast    ``make signoff-run-tile``      release run
+``ofe_tile/ofe_tile_func.sdc``         tile   all     ``make handoff``               release run
+``ofe_tile/ofe_tile_shift.sdc``        tile   all     ``make handoff``               release run
+=====================================  =====  ======  =============================  ===========
+
+The top's GDS is complete. It holds the tiles' layouts, the kit's cell and
+SRAM layouts and the top's own routing. The top's netlist instantiates
+``ofe_tile`` four times and the FIFO macro once, and the tile's netlist holds
+the tile with its three SRAM macros, so a gate-level simulation of the block
+reads both with the kit's cell and SRAM models.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+Both levels are rectangles with their origin at the south-west corner. The
+outlines are given in the following table. Every cell of either level stands
+inside its core.
+
+===============  ====================  ==========  ====================  ================
+Level            Die (um)              Area (um2)  Core (um)             Core lower left
+===============  ====================  ==========  ====================  ================
+``yacuiba_ofe``  3,146.40 x 2,457.00   7,730,705   3,085.92 x 2,396.52   (30.24, 30.24)
+``ofe_tile``     1,523.04 x 1,016.82   1,548,658   1,513.44 x 1,009.26   (4.80, 3.78)
+===============  ====================  ==========  ====================  ================
+
+The tiles and the FIFO macro stand in the top as the following table gives.
+The spine runs across the die from y = 1,047.06 um to 1,407.42 um, and the
+top's own cells stand only there. Tiles 0 and 1 face the spine with their
+south edge and tiles 2 and 3, turned by 180 degrees, with their north edge.
+
+================================  ===========  ==========================  ==========================
+Instance                          Orientation  Lower left (um)             Upper right (um)
+================================  ===========  ==========================  ==========================
+``u_tile0``                       R0           (30.24, 1,407.42)           (1,553.28, 2,424.24)
+``u_tile1``                       R0           (1,593.12, 1,407.42)        (3,116.16, 2,424.24)
+``u_tile2``                       R180         (30.24, 30.24)              (1,553.28, 1,047.06)
+``u_tile3``                       R180         (1,593.12, 30.24)           (3,116.16, 1,047.06)
+``u_event_fifo.u_ram.u_macro``    R0           (887.52, 1,115.10)          (1,573.01, 1,334.87)
+================================  ===========  ==========================  ==========================
+
+2.2 Top pins
+------------
+
+All 246 signal pins of the top stand on Metal3 at the west and east die
+edges, inside the band of the spine, at a pitch of 1.68 um. The west edge
+carries the event input with its clock and reset, and the east edge the
+stream output, the AXI4-Lite port and the other two clocks and resets. The
+scan pins of each tile stand at the die edge nearer that tile. The pins
+are given by group in the following table, with offsets along the edge from
+the die's south-west corner to the pin centre. The exact order, layer and
+offset of every pin is in ``flow/yacuiba_ofe/pin_order.txt``, which the
+floorplan reads and the floorplan check holds the layout to.
+
+==================================================  =====  =========  ====  ==============================
+Group                                               Edge   Layer      Pins  Offset along the edge (um)
+==================================================  =====  =========  ====  ==============================
+``ev_valid``, ``ev_ready``, ``ev_data``             west   Metal3     34    1,176.84 to 1,232.28
+``sensor_clk``, ``sensor_rst_n``                    west   Metal3     2     1,233.96 to 1,235.64
+``scan_en``, ``test_mode``                          west   Metal3     2     1,237.32 to 1,239.00
+``scan_in``, ``scan_out`` bits 0 to 3, 8 to 11,     west   Metal3     22    1,240.68 to 1,275.96
+16 to 18
+``m_axis_tvalid``, ``m_axis_tready``,               east   Metal3     66    1,071.00 to 1,180.20
+``m_axis_tdata``
+``core_clk``, ``core_rst_n``, ``axil_clk``,         east   Metal3     4     1,181.88 to 1,186.92
+``axil_rst_n``
+``s_axil_`` write, response and read channels       east   Metal3     98    1,188.60 to 1,351.56
+``scan_in``, ``scan_out`` bits 4 to 7, 12 to 15,    east   Metal3     18    1,353.24 to 1,381.80
+19
+``VDD``                                             west,  TopMetal2  80    80.24 to 2,420.24
+                                                    east
+``VSS``                                             west,  TopMetal2  80    50.24 to 2,390.24
+                                                    east
+==================================================  =====  =========  ====  ==============================
+
+The west edge holds 60 signal pins and the east edge 186. The event, stream
+and AXI4-Lite pins follow the order of the interface description, with bit 0
+of each bus at its south end, and the scan pins alternate between
+``scan_in`` and ``scan_out`` bit by bit. The four address bits
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` have no load inside the
+block, because addresses are byte addresses of 32-bit registers. The supply
+pins are described in section 5.
+
+2.3 Tile pins
+-------------
+
+The SoC never connects to a tile. For reference, the tile's pins in its own R0
+frame are given in the following table. The port edge is south, and
+``core_clk`` stands at its centre. The tile's pin order is in
+``flow/ofe_tile/pin_order.txt``.
+
+==================================================  =====  ======  ====  ============================
+Group                                               Edge   Layer   Pins  Offset along the edge (um)
+==================================================  =====  ======  ====  ============================
+``evt_valid``, ``evt_data``, ``evt_credit``         south  Metal2  33    584.64 to 707.52
+``tile_id``, ``core_rst_n``, ``scan_en``,           south  Metal2  13    711.36 to 757.44
+``test_mode``, ``scan_in``, ``scan_out``
+``core_clk``                                        south  Metal2  1     761.28
+``rot_pulse``, ``rot_ready``                        south  Metal2  2     765.12 to 768.96
+``flow_valid``, ``flow_data``, ``flow_credit``      south  Metal2  50    772.80 to 960.96
+``cfg_`` configuration inputs                       south  Metal2  22    964.80 to 1,045.44
+``stat_in_valid``, ``stat_in_data``                 west   Metal3  41    6.30 to 107.10
+``stat_out_valid``, ``stat_out_data``               east   Metal3  41    6.30 to 107.10
+==================================================  =====  ======  ====  ============================
+
+2.4 Port budgets
+----------------
+
+The top's constraints give each interface a share of its clock period outside
+the block, as the following table shows. Every budget counts from the mean
+arrival of the clock at the block's own registers of that clock, so it holds
+for an SoC register whose clock arrives at the same time (section 3.2). An
+input delay is the time from that edge to new data at the pin, and an output
+delay is the time that the SoC needs from the pin to its capturing register.
+The minimum of 0 ns means that the block expects input data to change no
+earlier than that edge, and that the SoC's capturing register needs no hold
+past it. The constraints are those of the ``func`` mode, with inputs driven by
+an ``sg13g2_buf_4`` and outputs loaded with 10 fF.
+
+===============  ===========  ====================================  ==========  ==================================  ==========
+Interface        Clock        Inputs                                Input       Outputs                             Output
+                                                                    delay (ns)                                      delay (ns)
+===============  ===========  ====================================  ==========  ==================================  ==========
+Event link       sensor_clk,  ``ev_valid``, ``ev_data``,            0 to 5.0    ``ev_ready``, ``scan_out[18]``      0 to 5.0
+                 12.5 ns      ``sensor_rst_n``, ``scan_in[18]``
+Stream           core_clk,    ``m_axis_tready``, ``core_rst_n``,    0 to 4.3    ``m_axis_tvalid``,                  0 to 4.3
+                 8.51 ns      ``scan_in[17:0]``                                 ``m_axis_tdata``,
+                                                                                ``scan_out[17:0]``
+AXI4-Lite        axil_clk,    every ``s_axil_`` input,              0 to 7.7    every ``s_axil_`` output,           0 to 7.7
+                 17.02 ns     ``scan_in[19]``                                   ``scan_out[19]``
+===============  ===========  ====================================  ==========  ==================================  ==========
+
+``axil_rst_n`` is asynchronous. It reaches only the clear pins of the
+register block's reset synchronizer, within a maximum delay of 8.51 ns from
+the pin and with no hold check. ``scan_en`` and ``test_mode`` are constant in
+each mode, so the block times no path from them. In the ``shift`` mode every
+input and output has 10 ns each way against the 40 ns clock.
+
+The output budgets hold for a load of 10 fF. An SoC wire that loads an output
+with more should start with a buffer near the pin, or the block's views
+should be timed again with the real load.
+
+3. Clocks
+=========
+
+3.1 Requirements
+----------------
+
+The block has three clock pins, which the following table lists.
+
+==============  ==========  ========  ============================================  ===============
+Clock           Frequency   Period    Relation                                      Pin
+==============  ==========  ========  ============================================  ===============
+``core_clk``    117.5 MHz   8.51 ns   reference of the core domain                  east, Metal3
+``axil_clk``    58.75 MHz   17.02 ns  ``core_clk`` divided by two in the SoC,       east, Metal3
+                                      rising edges aligned
+``sensor_clk``  80 MHz      12.5 ns   asynchronous to both others                   west, Metal3
+==============  ==========  ========  ============================================  ===============
+
+The SoC must divide ``axil_clk`` from ``core_clk`` so that every rising edge
+of ``axil_clk`` coincides with a rising edge of ``core_clk``. It must deliver
+the two pins within 200 ps of each other at every corner, counting the rising
+edge of ``axil_clk`` against the ``core_clk`` edge that it was divided from.
+The block times every path between the two clocks as a synchronous path and
+adds these 200 ps to its setup and hold uncertainty, so it needs no
+synchronizer there. ``sensor_clk`` may run at any frequency up to 80 MHz and
+at any phase against the others. It crosses to the core domain only through the
+FIFO's Gray-coded pointers and reset handshake, which enter two-stage
+synchronizers. All clocks are timed with 0.25 ns of setup and 0.05 ns of hold
+uncertainty and a derate of 5% on cell and wire delays. In the ``shift`` mode
+every clock pin runs at 25 MHz (40 ns).
+
+3.2 Insertion delay
+-------------------
+
+Each clock has a tree of its own inside the block. ``core_clk`` drives an
+H-tree on Metal5 and TopMetal1 from its pin at the east end along the spine to
+the die centre and on to the four tile clock pins. The top's registers that
+face a tile take their clock from a branch of that tile's leaf, and the top's
+other registers and the ``axil_clk`` tree are built to the insertion of the
+tile registers. ``sensor_clk`` has a tree of its own.
+
+The SoC's tree should bring the clock to its own registers that face the
+block at the time at which the block's registers receive it, that is the
+arrival at the block's clock pin plus the insertion of the following table.
+A difference between the two comes out of the budgets of section 2.4 or adds
+to them. The table gives the mean arrival over the top's own registers of each
+clock, from the clock pin, as the whole top sign-off of run 011 measured it.
+
+==============  ==========  ==========  ==========
+Clock           Slow (ns)   Typ (ns)    Fast (ns)
+==============  ==========  ==========  ==========
+``core_clk``    2.110       1.331       0.899
+``axil_clk``    2.003       1.249       0.842
+``sensor_clk``  2.023       1.273       0.865
+==============  ==========  ==========  ==========
+
+The clock check of the routed top in run 011 gave the figures of the
+following table for ``core_clk`` and ``axil_clk``, with the tiles' own
+registers counted through their views.
+
+===============================================  ==============  ==============  ==========
+Figure                                           Slow            Fast            Limit
+===============================================  ==============  ==============  ==========
+Earliest register, from the clock pin (ns)       1.823           0.803
+Latest register, from the clock pin (ns)         2.192           0.946
+Latest arrival at any register (ns)              2.264                           5.1
+Skew across the hierarchy (ns)                   0.368           0.143           0.6
+===============================================  ==============  ==============  ==========
+
+3.3 Tile clock pins
+-------------------
+
+The H-tree's four taps reach the tile clock pins at the times of the
+following table (run 011, mean of early and late), and each tile's tree takes
+the clock from its pin to its registers in the time of the last column.
+
+===========  ==========  ==========  ================================
+Tile         Slow (ns)   Fast (ns)   Pin to registers, slow and fast
+                                     (ns)
+===========  ==========  ==========  ================================
+``u_tile0``  0.878       0.387       0.946 to 1.310, 0.418 to 0.557
+``u_tile1``  0.880       0.386       0.946 to 1.310, 0.418 to 0.557
+``u_tile2``  0.880       0.388       0.947 to 1.311, 0.418 to 0.558
+``u_tile3``  0.879       0.385       0.946 to 1.310, 0.418 to 0.557
+===========  ==========  ==========  ================================
+
+The taps lie within 3 ps of each other at both corners, against a limit of
+80 ps.
+
+4. Resets
+=========
+
+Each clock domain has its own active-low reset pin, as the following table
+gives. The minimum low times hold with all three clocks running.
+
+==================  ===========  ==========================================  ==========================================  ==================
+Reset               Clock        Assertion                                   Release                                     Minimum low time
+==================  ===========  ==========================================  ==========================================  ==================
+``core_rst_n``      core_clk     through a two-stage synchronizer, on a      through the same synchronizer, on a         24 cycles
+                                 ``core_clk`` edge. ``m_axis_tvalid`` is     ``core_clk`` edge. The tiles leave reset    (204 ns)
+                                 low from the third edge after the fall.     2 cycles after the top's core domain.
+``sensor_rst_n``    sensor_clk   through a two-stage synchronizer, on a      through the same synchronizer, on a         16 cycles
+                                 ``sensor_clk`` edge. ``ev_ready`` is low    ``sensor_clk`` edge. ``ev_ready`` rises     (200 ns)
+                                 from the third edge after the fall.         once the FIFO's reset handshake has ended.
+``axil_rst_n``      none         asynchronous. The AXI4-Lite ready and       through a two-stage reset synchronizer,     8 cycles
+                                 valid outputs fall at once.                 on an ``axil_clk`` edge.                    (136 ns)
+==================  ===========  ==========================================  ==========================================  ==================
+
+``core_rst_n`` and ``sensor_rst_n`` enter their synchronizers at the pins, so
+the SoC may drive them from any clock. The budgets of section 2.4 apply when
+it drives them from a register of their own clock. Each tile takes its reset
+from a register of the top and registers it once more at its pin.
+
+The resets need no order. A reset of one domain alone leaves the other
+domains running, as section 2.2 of the specification describes. A core reset
+keeps the configuration registers, and a register-block reset returns them to
+their reset values, with which the engine continues. The two FIFO sides reset
+each other through a request and acknowledge handshake, and ``ev_ready``
+stays low until both sides have left it. While ``test_mode`` is 1, every reset
+is held inactive.
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+The block has one supply, ``VDD``, with its ground ``VSS``, at 1.20 V nominal.
+Both are fed only at the ends of the top's TopMetal2 straps on the west and
+east die edges, as the following table gives. Each strap is 5.0 um wide and
+runs east to west across the whole die. The straps of the two nets alternate
+every 30 um, so each net has one strap every 60 um.
+
+=======  =========  ======  ============================  ==========  ==================
+Net      Layer      Straps  Strap centres, y (um)         Pins        Pin shape (um)
+=======  =========  ======  ============================  ==========  ==================
+``VDD``  TopMetal2  40      80.24 + 60 k, k = 0 to 39     40 west,    2.0 deep, 5.0 wide
+                                                          40 east
+``VSS``  TopMetal2  40      50.24 + 60 k, k = 0 to 39     40 west,    2.0 deep, 5.0 wide
+                                                          40 east
+=======  =========  ======  ============================  ==========  ==================
+
+The block expects to be fed at every strap end on both edges. The SoC's
+TopMetal2 grid should continue each strap straight on across the die edge.
+The straps join the tiles' TopMetal1 supply pins and the spine's TopMetal1 and
+Metal5 straps below them. The static drops of section 5.3 take ideal supplies
+at all 80 pins of each net. Feeding one edge alone was not analysed.
+
+5.2 Power of the workload run
+-----------------------------
+
+The power of the block was computed by sign-off at the typical corner, with
+the activity of the bench's workload run, and is given in the following table.
+The activity comes from a run without cell delays, so glitch power is left
+out.
+
+==========================================  ===============  ==========
+Figure                                      Value            Run
+==========================================  ===============  ==========
+Block, four tiles included                  58.9 mW          011
+Each tile                                   12.5 mW          011
+Top's own logic and FIFO                    9.0 mW           011
+Mean current from ``VDD`` at 1.20 V         49 mA            011
+Leakage, top's own cells                    below 0.01 mW    011
+Workload run length                         138.9 us         011
+==========================================  ===============  ==========
+
+5.3 Static drop
+---------------
+
+Each level's static drop was measured from its own supply pins, the top's
+from its TopMetal2 pins and the tile's from its TopMetal1 pins. The layout
+checks of run 011 read the figures of the following table. The drops of the
+two levels add at a tile's cells, and the 3% limit is split 1.5% to each
+level.
+
+===============  ========  ========  ======  ==============================
+Level            ``VDD``   ``VSS``   Limit   Sum at a tile cell
+===============  ========  ========  ======  ==============================
+``yacuiba_ofe``  0.170%    0.166%    1.5%
+``ofe_tile``     0.063%    0.073%    1.5%
+Both                                 3.0%    0.233% ``VDD``, 0.239% ``VSS``
+===============  ========  ========  ======  ==============================
+
+6. Layers
+=========
+
+The block uses the layers of the following table. Its LEF view obstructs every
+layer from Metal1 to TopMetal2 over the whole die, so the SoC may route
+nothing across the block and reaches it only at its pins. The tile's LEF
+obstructs Metal1 to TopMetal1 over the whole tile in the same way.
+
+===============  ===================  ===================  ===============================  ===================
+Level            Signals              Clock tree           Supplies                         Pins
+===============  ===================  ===================  ===============================  ===================
+``yacuiba_ofe``  Metal1 to TopMetal1  Metal2 to TopMetal1  Metal1 rails, Metal5 and         Metal3 signals,
+                                      with the H-tree on   TopMetal1 straps in the spine,   TopMetal2 supplies
+                                      Metal5 and           TopMetal2 straps over the die
+                                      TopMetal1
+``ofe_tile``     Metal1 to Metal5     Metal2 to Metal5     Metal1 rails, Metal5 straps      Metal2 and Metal3
+                                                           over the SRAMs, TopMetal1        signals, TopMetal1
+                                                           straps                           supplies
+===============  ===================  ===================  ===============================  ===================
+
+The top routes no signal on TopMetal2, and the tile none above Metal5. The
+layout checks of run 011 found no signal wire above these layers.
+
+7. Keep-outs
+============
+
+The block keeps its cells clear of its own edges and of its macros, as the
+following table gives.
+
+======================================  ==============================================================
+Keep-out                                Size
+======================================  ==============================================================
+Top, die edge to core                   30.24 um on each side. The tiles stand at the core edge.
+Top, round each tile and the FIFO       10 um, where the top places no cell
+Top, channel between the tile columns   39.84 um, holding wires and a TopMetal1 supply pair only
+Top, over the tiles                     no cell or signal wire of the top, only its TopMetal2 straps
+Tile, die edge to core                  4.80 um west and east, 3.78 um south and north
+Tile, round each SRAM macro             10 um above and below, 30 um beside
+Tile, under each SRAM macro             100 um channel holding the macro's capture registers, write
+                                        decode and hold cells
+Tile, west of the SRAM column           die margin closed to signals on Metal1 to Metal5
+======================================  ==============================================================
+
+The block needs no halo from the SoC beyond the SoC's own placement rules,
+since its cells stand at least 30 um inside its edge. The SoC must, however,
+keep the west and east die edges free of other TopMetal2 shapes from
+y = 47.74 um to 2,422.74 um, where its own straps meet the supply pins of
+section 5.1. It reaches the signal pins of section 2.2 on Metal3 within the
+band of the spine.
+
+8. Antennas
+===========
+
+The block has no antenna diode at its own pins. Its LEF view gives each pin
+the antenna values of the block's side. An input pin carries the gate area of
+the cells that it drives inside the block and the metal area of the block's
+own wire to them, and an output pin the diffusion area of its driver. The
+four unread address bits drive no gate. The SoC's router must check each wire
+that it brings to an input pin against these values and put a diode
+(``sg13g2_antennanp``) beside the pin where the check asks for one. A diode
+beside every input pin is the simple choice, and it is what the top does at
+the tile pins.
+
+Inside the block, the top's route stage puts a diode beside each tile input
+pin and beside each gate of the top that a tile output drives, and the router
+adds diodes where its own repair finds a net over the limit. The routed top of
+run 016 holds 733 diodes.
+
+The checks of the following table were run. The strict deck counts a diode
+as protecting a gate on a layer only once the layers up to that layer join
+them, where the kit's deck counts any diode on the net.
+
+=======================================  ==============================  ============  ==================
+Check                                    Layout                          Result        Run
+=======================================  ==============================  ============  ==================
+Router's antenna check, sign-off         routed tile database            0 nets,       011
+                                                                         0 pins
+Router's antenna check, sign-off         routed top database             0 nets,       011
+                                                                         0 pins
+Kit's antenna deck, strict form          merged top GDS, tiles and       0 items over  016
+                                         SRAMs included                  the ratio of
+                                                                         200
+=======================================  ==============================  ============  ==================
+
+9. Fill and density
+===================
+
+The block carries the kit's filler cells in every free site of its rows, but
+no metal fill. Its layout was never checked against the density rules. The
+following table gives what the sign-off checks covered.
+
+=============================================  =====================================================
+Check                                          Coverage
+=============================================  =====================================================
+DRC, both levels                               the kit's deck without its density rules, clean
+                                               (run 011)
+LVS, both levels                               clean (run 011)
+SRAM macros in DRC and LVS                     black boxes, the kit's layouts not checked inside
+Tiles in the top's DRC and LVS                 black boxes, checked in the tile's own run
+Metal fill                                     not inserted at either level
+Density                                        not checked at either level
+=============================================  =====================================================
+
+The SoC's fill and density check must therefore cover the block's area. Fill
+over the block is not in its parasitics.
+
+10. Scan
+========
+
+Every flip-flop of the block is a scan flip-flop, and no chain mixes clocks.
+The 20 chains come out on ``scan_in`` and ``scan_out``, bit n of one to bit n
+of the other, as the following table gives. Bits 15:0 carry tile t's chain k
+at bit 4 t + k. The lengths are those of the scan shift check on the routed
+netlists in run 012, which found every chain whole, in order and with no
+inversion.
+
+============  ============  ==================================  ===========  =============
+Bits          Clock         Registers of                        Length       Pins at
+============  ============  ==================================  ===========  =============
+0 to 3        core_clk      ``u_tile0``, chains 0 to 3          699, 699,    west
+                                                                699, 700
+4 to 7        core_clk      ``u_tile1``, chains 0 to 3          699, 699,    east
+                                                                699, 700
+8 to 11       core_clk      ``u_tile2``, chains 0 to 3          699, 699,    west
+                                                                699, 700
+12 to 15      core_clk      ``u_tile3``, chains 0 to 3          699, 699,    east
+                                                                699, 700
+16, 17        core_clk      top                                 1,120 each   west
+18            sensor_clk    top                                 83           west
+19            axil_clk      top                                 164          east
+============  ============  ==================================  ===========  =============
+
+The chains hold 13,675 registers in all, and the longest has 1,120. A full
+load therefore takes 1,120 shift cycles, 44.8 us at 40 ns.
+
+The modes are set by two pins. In the ``func`` mode ``scan_en`` and
+``test_mode`` are 0. In the ``shift`` mode both are 1 and every clock pin
+runs at 25 MHz (40 ns). ``scan_en`` selects the scan input of every flip-flop
+and enables every clock gate, so that gated registers shift too. ``test_mode``
+holds all three resets inactive, including ``axil_rst_n``, which it masks
+behind its synchronizer. The SRAM macros are not in any chain, and their BIST
+ports are tied off. The ``shift`` mode is timed at 40 ns with 10 ns of input
+and output delay at every pin. Run 011 read +8.08 ns of setup slack at the
+slow corner and +0.115 ns of hold slack at the fast corner in that mode. The
+scan shift check shifts all three clock pins from one 40 ns clock.
+
+11. Open items
+==============
+
+The following items are open for the integration.
+
+* The block was never checked against the density rules and carries no metal
+  fill. The SoC's fill over the block changes its parasitics.
+* The SRAM macros were checked as black boxes in DRC and LVS.
+* Only the ``shift`` mode is constrained for test. The capture cycle and the
+  change of ``scan_en`` between shift and capture are not timed.
+* The SRAM macros have no test access from the SoC, since their BIST ports
+  are tied off.
+* The hand-off constraints source the sign-off command's port-budget helper,
+  and the tile's constraints also source the tile's budget file. Neither is
+  among the views of section 1.
+* Feeding the supplies at one die edge alone was not analysed.
