@@ -10,6 +10,10 @@ TOP_SIGNOFF_OUT  ?= $(SIGNOFF_RUNS)/yacuiba_ofe.full
 # Whole runs hold the release bars, under which nothing may stay open
 SIGNOFF_FLAGS    ?= --release
 
+# The sign-off command's checks run side by side; their results do not depend
+# on how many
+SIGNOFF_JOBS     ?= $(THREADS)
+
 # Steps run in a make of their own read the same makefiles
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -201,11 +205,11 @@ signoff-build-top:
 
 signoff-run-tile:
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(SIGNOFF) run signoff/ofe_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(TILE_SIGNOFF_OUT) 2>&1 | tee $(TILE_SIGNOFF_OUT).log
+	$(SIGNOFF) run signoff/ofe_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF_OUT) 2>&1 | tee $(TILE_SIGNOFF_OUT).log
 
 signoff-run-top:
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(SIGNOFF) run signoff/yacuiba_ofe.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
+	$(SIGNOFF) run signoff/yacuiba_ofe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
