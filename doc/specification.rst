@@ -755,11 +755,12 @@ and are read from each routed layout.
 
 The first tile outline followed section 7.1 with the area of the C = 4
 netlist, ((256,353 + 41,775 of scan) x 1.2 + 13,000 + 450,307) / 0.52 =
-1,578,962 um2, in a die of 1,549.0 x 1,035.7 um. Once each channel kept its
-own decode, the long write wires and their 369 feed buffers went, and the
-routed tile of run 013 grew by 7% over the synthesized area with scan, plus
-24,246 um2 of hold cells. With these measured figures the outline is
-((258,146 + 40,599) x 1.07 + 24,000 + 450,307) / 0.52 = 1,526,854 um2, built
-as a core of 1,513.4 x 1,009.3 um in a die of 1,523.0 x 1,016.8 um
-(1,548,658 um2). The routed tile fills 52.1% of that core (run 013). The top die
-follows as 3,146.4 x 2,457.0 um (7,730,705 um2).
+1,578,962 um2, and the die of run 012 was 1,545.1 x 1,031.9 um. Once each
+channel kept its own decode, the long write wires and their 369 feed
+buffers went, and the routed tile of run 013 grew by 7% over the
+synthesized area with scan, plus 24,246 um2 of hold cells. With these
+measured figures the outline is ((258,146 + 40,599) x 1.07 + 24,000 +
+450,307) / 0.52 = 1,526,854 um2, built as a core of 1,513.4 x 1,009.3 um in
+a die of 1,523.0 x 1,016.8 um (1,548,658 um2). The routed tile fills 52.0%
+of that core (run 017). The top die follows as 3,146.4 x 2,457.0 um
+(7,730,705 um2).

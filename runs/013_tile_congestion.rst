@@ -102,12 +102,12 @@ Tile, macro pins fed by a feed buffer                369              29
 Tile, channel cells in their fences                  193, 182, 178    411, 455, 450
 Tile, cell area without macros (um2)                 358,662          345,455
 Tile, routed utilization                             51.4%            52.1%
-Tile, die (um)                                       1,549.0 x        1,523.0 x
-                                                     1,035.7          1,016.8
+Tile, die (um)                                       1,545.1 x        1,523.0 x
+                                                     1,031.9          1,016.8
 Tile, global wire length (m)                         1.889            1.573
 Top, gcell edges over capacity, last global route    6                0
 Top, channel between tiles (um)                      40.32            39.84
-Top, die (um2)                                       7,980,000        7,730,705
+Top, die (um2)                                       7,936,880        7,730,705
 ===================================================  ===============  ===============
 
 The layout check now holds the channel to a plain maximum of 40 um. It fails
