@@ -26,50 +26,62 @@ have no Liberty view at -40 C, so the fast views use the kit's SRAM views at
 -55 C. The kit's extraction rules are nominal, and the parasitic views of
 the slow and fast corners scale their capacitance by 1.12 and 0.88.
 
-==========  ========  ===========  =================  ====================
-Corner      Supply    Temperature  SRAM temperature   Parasitics
-==========  ========  ===========  =================  ====================
-slow        1.08 V    125 C        125 C              ``slow_1p08V_125C``
-typ         1.20 V    25 C         25 C               ``typ_1p20V_25C``
-fast        1.32 V    -40 C        -55 C              ``fast_1p32V_m40C``
-==========  ========  ===========  =================  ====================
+==========  ========  =============  =================  ====================
+Corner      Supply    Temperature    SRAM temperature   Parasitics
+==========  ========  =============  =================  ====================
+slow        1.08 V    125 C          125 C              ``slow_1p08V_125C``
+typ         1.20 V    25 C           25 C               ``typ_1p20V_25C``
+fast        1.32 V    -40 C          -55 C              ``fast_1p32V_m40C``
+==========  ========  =============  =================  ====================
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``
 and lists them with their checksums in ``build/handoff/SHA256SUMS``. The
 following table gives each view with the make target that builds it. The GDS
-comes from each level's final routed database. The LEF and Liberty views are
-written from the same database after extraction, one corner in each session.
-The netlists and parasitics are those of the level's last whole sign-off run,
-and the constraints are copies of the level's two modes.
-``make views-check`` reads each LEF and Liberty view back and times it
-against the routed layout of the same corner.
+comes from each level's final routed database, which is that of its ECO
+stage. On the layouts of run 017 that stage added 26 cells to the tile and
+resized 48 to repair its setup, and at the top it added 3 buffers and
+resized 2 cells to repair one slew and one fanout violation. The LEF and
+Liberty views are written from the same database after an extraction with
+the kit's nominal rules, one corner at a time. The netlists and parasitics
+are those of the level's last whole sign-off run. The constraints are the
+level's two modes, which ``make handoff`` writes with the tile's budget file
+set in. Each of them therefore needs only the sign-off command's own file
+``/opt/signoff/sdc.tcl``, which it sources and which gives the procedures
+that count a port budget from the mean clock arrival. ``make views-check``
+reads each LEF and Liberty view back and times it against the routed layout
+of the same corner.
 
-=====================================  =====  ======  =============================  ===========
-File under ``build/handoff/``          Level  Corner  Built by                       Run
-=====================================  =====  ======  =============================  ===========
-``yacuiba_ofe/yacuiba_ofe.gds``        top    all     ``make yacuiba_ofe-gds``       release run
-``yacuiba_ofe/yacuiba_ofe.lef``        top    all     ``make yacuiba_ofe-abstract``  release run
-``yacuiba_ofe/yacuiba_ofe_slow.lib``   top    slow    ``make yacuiba_ofe-abstract``  release run
-``yacuiba_ofe/yacuiba_ofe_typ.lib``    top    typ     ``make yacuiba_ofe-abstract``  release run
-``yacuiba_ofe/yacuiba_ofe_fast.lib``   top    fast    ``make yacuiba_ofe-abstract``  release run
-``yacuiba_ofe/yacuiba_ofe.v``          top    all     ``make signoff-run-top``       release run
-``yacuiba_ofe/yacuiba_ofe_slow.spef``  top    slow    ``make signoff-run-top``       release run
-``yacuiba_ofe/yacuiba_ofe_typ.spef``   top    typ     ``make signoff-run-top``       release run
-``yacuiba_ofe/yacuiba_ofe_fast.spef``  top    fast    ``make signoff-run-top``       release run
-``yacuiba_ofe/yacuiba_ofe_func.sdc``   top    all     ``make handoff``               release run
-``yacuiba_ofe/yacuiba_ofe_shift.sdc``  top    all     ``make handoff``               release run
-``ofe_tile/ofe_tile.gds``              tile   all     ``make ofe_tile-gds``          release run
-``ofe_tile/ofe_tile.lef``              tile   all     ``make ofe_tile-abstract``     release run
-``ofe_tile/ofe_tile_slow.lib``         tile   slow    ``make ofe_tile-abstract``     release run
-``ofe_tile/ofe_tile_typ.lib``          tile   typ     ``make ofe_tile-abstract``     release run
-``ofe_tile/ofe_tile_fast.lib``         tile   fast    ``make ofe_tile-abstract``     release run
-``ofe_tile/ofe_tile.v``                tile   all     ``make signoff-run-tile``      release run
-``ofe_tile/ofe_tile_slow.spef``        tile   slow    ``make signoff-run-tile``      release run
-``ofe_tile/ofe_tile_typ.spef``         tile   typ     ``make signoff-run-tile``      release run
-``ofe_tile/ofe_tile_fast.spef``        tile   fast    ``make signoff-run-tile``      release run
-``ofe_tile/ofe_tile_func.sdc``         tile   all     ``make handoff``               release run
-``ofe_tile/ofe_tile_shift.sdc``        tile   all     ``make handoff``               release run
-=====================================  =====  ======  =============================  ===========
+The figures of this datasheet are those of run 017, which measured the
+closed layouts of both levels with whole sign-off runs and the project's
+own checks. The views are those of run 018, the release run of
+``make signoff`` from a clean checkout, which rebuilds the same layouts.
+
+=======================================  =======  ========  ===============================  ===========
+File under ``build/handoff/``            Level    Corner    Built by                         Run
+=======================================  =======  ========  ===============================  ===========
+``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 018
+``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 018
+``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 018
+``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 018
+``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 018
+``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 018
+``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 018
+``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 018
+``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 018
+``yacuiba_ofe/yacuiba_ofe_func.sdc``     top      all       ``make handoff``                 run 018
+``yacuiba_ofe/yacuiba_ofe_shift.sdc``    top      all       ``make handoff``                 run 018
+``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 018
+``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 018
+``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 018
+``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 018
+``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 018
+``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 018
+``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 018
+``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 018
+``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 018
+``ofe_tile/ofe_tile_func.sdc``           tile     all       ``make handoff``                 run 018
+``ofe_tile/ofe_tile_shift.sdc``          tile     all       ``make handoff``                 run 018
+=======================================  =======  ========  ===============================  ===========
 
 The top's GDS is complete. It holds the tiles' layouts, the kit's cell and
 SRAM layouts and the top's own routing. The top's netlist instantiates
@@ -84,30 +96,32 @@ reads both with the kit's cell and SRAM models.
 -----------
 
 Both levels are rectangles with their origin at the south-west corner. The
-outlines are given in the following table. Every cell of either level stands
-inside its core.
+outlines are given in the following table, as the sign-off of run 017
+measured them. Every cell of either level stands inside its core.
 
-===============  ====================  ==========  ====================  ================
-Level            Die (um)              Area (um2)  Core (um)             Core lower left
-===============  ====================  ==========  ====================  ================
-``yacuiba_ofe``  3,146.40 x 2,457.00   7,730,705   3,085.92 x 2,396.52   (30.24, 30.24)
-``ofe_tile``     1,523.04 x 1,016.82   1,548,658   1,513.44 x 1,009.26   (4.80, 3.78)
-===============  ====================  ==========  ====================  ================
+=================  ====================  ============  ====================  ================
+Level              Die (um)              Area (um2)    Core (um)             Core lower left
+=================  ====================  ============  ====================  ================
+``yacuiba_ofe``    3,146.40 x 2,457.00   7,730,705     3,085.92 x 2,396.52   (30.24, 30.24)
+``ofe_tile``       1,523.04 x 1,016.82   1,548,658     1,513.44 x 1,009.26   (4.80, 3.78)
+=================  ====================  ============  ====================  ================
 
 The tiles and the FIFO macro stand in the top as the following table gives.
 The spine runs across the die from y = 1,047.06 um to 1,407.42 um, and the
-top's own cells stand only there. Tiles 0 and 1 face the spine with their
-south edge and tiles 2 and 3, turned by 180 degrees, with their north edge.
+top's own cells stand only there. The top's rows cover y = 1,058.40 um to
+1,394.82 um, which the sign-off of run 017 reports as a core of
+3,085.92 x 336.42 um. Tiles 0 and 1 face the spine with their south edge
+and tiles 2 and 3, turned by 180 degrees, with their north edge.
 
-================================  ===========  ==========================  ==========================
-Instance                          Orientation  Lower left (um)             Upper right (um)
-================================  ===========  ==========================  ==========================
-``u_tile0``                       R0           (30.24, 1,407.42)           (1,553.28, 2,424.24)
-``u_tile1``                       R0           (1,593.12, 1,407.42)        (3,116.16, 2,424.24)
-``u_tile2``                       R180         (30.24, 30.24)              (1,553.28, 1,047.06)
-``u_tile3``                       R180         (1,593.12, 30.24)           (3,116.16, 1,047.06)
-``u_event_fifo.u_ram.u_macro``    R0           (887.52, 1,115.10)          (1,573.01, 1,334.87)
-================================  ===========  ==========================  ==========================
+================================  =============  ==========================  ==========================
+Instance                          Orientation    Lower left (um)             Upper right (um)
+================================  =============  ==========================  ==========================
+``u_tile0``                       R0             (30.24, 1,407.42)           (1,553.28, 2,424.24)
+``u_tile1``                       R0             (1,593.12, 1,407.42)        (3,116.16, 2,424.24)
+``u_tile2``                       R180           (30.24, 30.24)              (1,553.28, 1,047.06)
+``u_tile3``                       R180           (1,593.12, 30.24)           (3,116.16, 1,047.06)
+``u_event_fifo.u_ram.u_macro``    R0             (887.52, 1,115.10)          (1,573.01, 1,334.87)
+================================  =============  ==========================  ==========================
 
 2.2 Top pins
 ------------
@@ -122,34 +136,35 @@ the die's south-west corner to the pin centre. The exact order, layer and
 offset of every pin is in ``flow/yacuiba_ofe/pin_order.txt``, which the
 floorplan reads and the floorplan check holds the layout to.
 
-==================================================  =====  =========  ====  ==============================
-Group                                               Edge   Layer      Pins  Offset along the edge (um)
-==================================================  =====  =========  ====  ==============================
-``ev_valid``, ``ev_ready``, ``ev_data``             west   Metal3     34    1,176.84 to 1,232.28
-``sensor_clk``, ``sensor_rst_n``                    west   Metal3     2     1,233.96 to 1,235.64
-``scan_en``, ``test_mode``                          west   Metal3     2     1,237.32 to 1,239.00
-``scan_in``, ``scan_out`` bits 0 to 3, 8 to 11,     west   Metal3     22    1,240.68 to 1,275.96
+==================================================  =======  ===========  ======  ==============================
+Group                                               Edge     Layer        Pins    Offset along the edge (um)
+==================================================  =======  ===========  ======  ==============================
+``ev_valid``, ``ev_ready``, ``ev_data``             west     Metal3       34      1,176.84 to 1,232.28
+``sensor_clk``, ``sensor_rst_n``                    west     Metal3       2       1,233.96 to 1,235.64
+``scan_en``, ``test_mode``                          west     Metal3       2       1,237.32 to 1,239.00
+``scan_in``, ``scan_out`` bits 0 to 3, 8 to 11,     west     Metal3       22      1,240.68 to 1,275.96
 16 to 18
-``m_axis_tvalid``, ``m_axis_tready``,               east   Metal3     66    1,071.00 to 1,180.20
+``m_axis_tvalid``, ``m_axis_tready``,               east     Metal3       66      1,071.00 to 1,180.20
 ``m_axis_tdata``
-``core_clk``, ``core_rst_n``, ``axil_clk``,         east   Metal3     4     1,181.88 to 1,186.92
+``core_clk``, ``core_rst_n``, ``axil_clk``,         east     Metal3       4       1,181.88 to 1,186.92
 ``axil_rst_n``
-``s_axil_`` write, response and read channels       east   Metal3     98    1,188.60 to 1,351.56
-``scan_in``, ``scan_out`` bits 4 to 7, 12 to 15,    east   Metal3     18    1,353.24 to 1,381.80
+``s_axil_`` write, response and read channels       east     Metal3       98      1,188.60 to 1,351.56
+``scan_in``, ``scan_out`` bits 4 to 7, 12 to 15,    east     Metal3       18      1,353.24 to 1,381.80
 19
-``VDD``                                             west,  TopMetal2  80    80.24 to 2,420.24
+``VDD``                                             west,    TopMetal2    160     80.24 to 2,420.24
                                                     east
-``VSS``                                             west,  TopMetal2  80    50.24 to 2,390.24
+``VSS``                                             west,    TopMetal2    160     50.24 to 2,390.24
                                                     east
-==================================================  =====  =========  ====  ==============================
+==================================================  =======  ===========  ======  ==============================
 
 The west edge holds 60 signal pins and the east edge 186. The event, stream
 and AXI4-Lite pins follow the order of the interface description, with bit 0
 of each bus at its south end, and the scan pins alternate between
 ``scan_in`` and ``scan_out`` bit by bit. The four address bits
 ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` have no load inside the
-block, because addresses are byte addresses of 32-bit registers. The supply
-pins are described in section 5.
+block, because addresses are byte addresses of 32-bit registers. For
+``VDD`` and ``VSS`` the table counts pin shapes. Each of the two nets is one
+pin with two shapes at each of its 80 strap ends, as section 5.1 describes.
 
 2.3 Tile pins
 -------------
@@ -159,19 +174,19 @@ frame are given in the following table. The port edge is south, and
 ``core_clk`` stands at its centre. The tile's pin order is in
 ``flow/ofe_tile/pin_order.txt``.
 
-==================================================  =====  ======  ====  ============================
-Group                                               Edge   Layer   Pins  Offset along the edge (um)
-==================================================  =====  ======  ====  ============================
-``evt_valid``, ``evt_data``, ``evt_credit``         south  Metal2  33    584.64 to 707.52
-``tile_id``, ``core_rst_n``, ``scan_en``,           south  Metal2  13    711.36 to 757.44
+==================================================  =======  ========  ======  ============================
+Group                                               Edge     Layer     Pins    Offset along the edge (um)
+==================================================  =======  ========  ======  ============================
+``evt_valid``, ``evt_data``, ``evt_credit``         south    Metal2    33      584.64 to 707.52
+``tile_id``, ``core_rst_n``, ``scan_en``,           south    Metal2    13      711.36 to 757.44
 ``test_mode``, ``scan_in``, ``scan_out``
-``core_clk``                                        south  Metal2  1     761.28
-``rot_pulse``, ``rot_ready``                        south  Metal2  2     765.12 to 768.96
-``flow_valid``, ``flow_data``, ``flow_credit``      south  Metal2  50    772.80 to 960.96
-``cfg_`` configuration inputs                       south  Metal2  22    964.80 to 1,045.44
-``stat_in_valid``, ``stat_in_data``                 west   Metal3  41    6.30 to 107.10
-``stat_out_valid``, ``stat_out_data``               east   Metal3  41    6.30 to 107.10
-==================================================  =====  ======  ====  ============================
+``core_clk``                                        south    Metal2    1       761.28
+``rot_pulse``, ``rot_ready``                        south    Metal2    2       765.12 to 768.96
+``flow_valid``, ``flow_data``, ``flow_credit``      south    Metal2    50      772.80 to 960.96
+``cfg_`` configuration inputs                       south    Metal2    22      964.80 to 1,045.44
+``stat_in_valid``, ``stat_in_data``                 west     Metal3    41      6.30 to 107.10
+``stat_out_valid``, ``stat_out_data``               east     Metal3    41      6.30 to 107.10
+==================================================  =======  ========  ======  ============================
 
 2.4 Port budgets
 ----------------
@@ -187,18 +202,18 @@ earlier than that edge, and that the SoC's capturing register needs no hold
 past it. The constraints are those of the ``func`` mode, with inputs driven by
 an ``sg13g2_buf_4`` and outputs loaded with 10 fF.
 
-===============  ===========  ====================================  ==========  ==================================  ==========
-Interface        Clock        Inputs                                Input       Outputs                             Output
-                                                                    delay (ns)                                      delay (ns)
-===============  ===========  ====================================  ==========  ==================================  ==========
-Event link       sensor_clk,  ``ev_valid``, ``ev_data``,            0 to 5.0    ``ev_ready``, ``scan_out[18]``      0 to 5.0
-                 12.5 ns      ``sensor_rst_n``, ``scan_in[18]``
-Stream           core_clk,    ``m_axis_tready``, ``core_rst_n``,    0 to 4.3    ``m_axis_tvalid``,                  0 to 4.3
-                 8.51 ns      ``scan_in[17:0]``                                 ``m_axis_tdata``,
-                                                                                ``scan_out[17:0]``
-AXI4-Lite        axil_clk,    every ``s_axil_`` input,              0 to 7.7    every ``s_axil_`` output,           0 to 7.7
-                 17.02 ns     ``scan_in[19]``                                   ``scan_out[19]``
-===============  ===========  ====================================  ==========  ==================================  ==========
+===============  =============  ====================================  ============  ==================================  ==========
+Interface        Clock          Inputs                                Input         Outputs                             Output
+                                                                      delay (ns)                                        delay (ns)
+===============  =============  ====================================  ============  ==================================  ==========
+Event link       sensor_clk,    ``ev_valid``, ``ev_data``,            0 to 5.0      ``ev_ready``, ``scan_out[18]``      0 to 5.0
+                 12.5 ns        ``sensor_rst_n``, ``scan_in[18]``
+Stream           core_clk,      ``m_axis_tready``, ``core_rst_n``,    0 to 4.3      ``m_axis_tvalid``,                  0 to 4.3
+                 8.51 ns        ``scan_in[17:0]``                                   ``m_axis_tdata``,
+                                                                                    ``scan_out[17:0]``
+AXI4-Lite        axil_clk,      every ``s_axil_`` input,              0 to 7.7      every ``s_axil_`` output,           0 to 7.7
+                 17.02 ns       ``scan_in[19]``                                     ``scan_out[19]``
+===============  =============  ====================================  ============  ==================================  ==========
 
 ``axil_rst_n`` is asynchronous. It reaches only the clear pins of the
 register block's reset synchronizer, within a maximum delay of 8.51 ns from
@@ -218,14 +233,14 @@ should be timed again with the real load.
 
 The block has three clock pins, which the following table lists.
 
-==============  ==========  ========  ============================================  ===============
-Clock           Frequency   Period    Relation                                      Pin
-==============  ==========  ========  ============================================  ===============
-``core_clk``    117.5 MHz   8.51 ns   reference of the core domain                  east, Metal3
-``axil_clk``    58.75 MHz   17.02 ns  ``core_clk`` divided by two in the SoC,       east, Metal3
-                                      rising edges aligned
-``sensor_clk``  80 MHz      12.5 ns   asynchronous to both others                   west, Metal3
-==============  ==========  ========  ============================================  ===============
+================  ==========  ==========  ============================================  ===============
+Clock             Frequency   Period      Relation                                      Pin
+================  ==========  ==========  ============================================  ===============
+``core_clk``      117.5 MHz   8.51 ns     reference of the core domain                  east, Metal3
+``axil_clk``      58.75 MHz   17.02 ns    ``core_clk`` divided by two in the SoC,       east, Metal3
+                                          rising edges aligned
+``sensor_clk``    80 MHz      12.5 ns     asynchronous to both others                   west, Metal3
+================  ==========  ==========  ============================================  ===============
 
 The SoC must divide ``axil_clk`` from ``core_clk`` so that every rising edge
 of ``axil_clk`` coincides with a rising edge of ``core_clk``. It must deliver
@@ -255,48 +270,67 @@ block at the time at which the block's registers receive it, that is the
 arrival at the block's clock pin plus the insertion of the following table.
 A difference between the two comes out of the budgets of section 2.4 or adds
 to them. The table gives the mean arrival over the top's own registers of each
-clock, from the clock pin, as the whole top sign-off of run 011 measured it.
+clock, from the clock pin, as the whole top sign-off of run 017 measured it.
 
-==============  ==========  ==========  ==========
-Clock           Slow (ns)   Typ (ns)    Fast (ns)
-==============  ==========  ==========  ==========
-``core_clk``    2.110       1.331       0.899
-``axil_clk``    2.003       1.249       0.842
-``sensor_clk``  2.023       1.273       0.865
-==============  ==========  ==========  ==========
+================  ==========  ==========  ==========
+Clock             Slow (ns)   Typ (ns)    Fast (ns)
+================  ==========  ==========  ==========
+``core_clk``      2.311       1.454       0.979
+``axil_clk``      2.262       1.409       0.950
+``sensor_clk``    2.241       1.400       0.952
+================  ==========  ==========  ==========
 
-The clock check of the routed top in run 011 gave the figures of the
+The clock check of the routed top in run 017 gave the figures of the
 following table for ``core_clk`` and ``axil_clk``, with the tiles' own
 registers counted through their views.
 
 ===============================================  ==============  ==============  ==========
 Figure                                           Slow            Fast            Limit
 ===============================================  ==============  ==============  ==========
-Earliest register, from the clock pin (ns)       1.823           0.803
-Latest register, from the clock pin (ns)         2.192           0.946
-Latest arrival at any register (ns)              2.264                           5.1
-Skew across the hierarchy (ns)                   0.368           0.143           0.6
+Earliest register, from the clock pin (ns)       2.034           0.886
+Latest register, from the clock pin (ns)         2.424           1.122
+Latest arrival at any register (ns)              2.513                           5.1
+Skew across the hierarchy (ns)                   0.389           0.236           0.6
 ===============================================  ==============  ==============  ==========
 
 3.3 Tile clock pins
 -------------------
 
 The H-tree's four taps reach the tile clock pins at the times of the
-following table (run 011, mean of early and late), and each tile's tree takes
+following table (run 017, mean of early and late), and each tile's tree takes
 the clock from its pin to its registers in the time of the last column.
 
-===========  ==========  ==========  ================================
-Tile         Slow (ns)   Fast (ns)   Pin to registers, slow and fast
-                                     (ns)
-===========  ==========  ==========  ================================
-``u_tile0``  0.878       0.387       0.946 to 1.310, 0.418 to 0.557
-``u_tile1``  0.880       0.386       0.946 to 1.310, 0.418 to 0.557
-``u_tile2``  0.880       0.388       0.947 to 1.311, 0.418 to 0.558
-``u_tile3``  0.879       0.385       0.946 to 1.310, 0.418 to 0.557
-===========  ==========  ==========  ================================
+=============  ==========  ==========  ================================
+Tile           Slow (ns)   Fast (ns)   Pin to registers, slow and fast
+                                       (ns)
+=============  ==========  ==========  ================================
+``u_tile0``    0.836       0.367       1.198 to 1.577, 0.518 to 0.749
+``u_tile1``    0.845       0.373       1.199 to 1.579, 0.519 to 0.749
+``u_tile2``    0.838       0.368       1.199 to 1.578, 0.519 to 0.749
+``u_tile3``    0.844       0.372       1.199 to 1.578, 0.519 to 0.749
+=============  ==========  ==========  ================================
 
-The taps lie within 3 ps of each other at both corners, against a limit of
-80 ps.
+The taps lie within 8 ps of each other at the slow corner and within 5 ps
+at the fast corner, against a limit of 80 ps.
+
+3.4 Slack
+---------
+
+The top's sign-off times the top with the tile's Liberty views, and flat
+timing times both levels' routed netlists and parasitics together at the
+slow and fast corners. The worst slacks of run 017 are given in ns in the
+following table. The tile's own sign-off in the same run read +0.209 ns of
+setup slack at the slow corner and +0.114 ns of hold slack at the fast
+corner.
+
+=======  =======  ==========  ==========  ==========  ============  ==========
+Mode     Check    Top, slow   Top, typ    Top, fast   Flat, slow    Flat, fast
+=======  =======  ==========  ==========  ==========  ============  ==========
+func     setup    +0.913      +2.080      +2.761      +0.728        +2.612
+func     hold     +0.445      +0.235      +0.073      +0.423        +0.046
+shift    setup    +8.131      +8.286      +8.375      +8.130        +8.374
+shift    hold     +0.445      +0.235      +0.073      +0.423        +0.046
+=======  =======  ==========  ==========  ==========  ============  ==========
 
 4. Resets
 =========
@@ -304,18 +338,18 @@ The taps lie within 3 ps of each other at both corners, against a limit of
 Each clock domain has its own active-low reset pin, as the following table
 gives. The minimum low times hold with all three clocks running.
 
-==================  ===========  ==========================================  ==========================================  ==================
-Reset               Clock        Assertion                                   Release                                     Minimum low time
-==================  ===========  ==========================================  ==========================================  ==================
-``core_rst_n``      core_clk     through a two-stage synchronizer, on a      through the same synchronizer, on a         24 cycles
-                                 ``core_clk`` edge. ``m_axis_tvalid`` is     ``core_clk`` edge. The tiles leave reset    (204 ns)
+==================  ===========  ==========================================  ============================================  ==================
+Reset               Clock        Assertion                                   Release                                       Minimum low time
+==================  ===========  ==========================================  ============================================  ==================
+``core_rst_n``      core_clk     through a two-stage synchronizer, on a      through the same synchronizer, on a           24 cycles
+                                 ``core_clk`` edge. ``m_axis_tvalid`` is     ``core_clk`` edge. The tiles leave reset      (204 ns)
                                  low from the third edge after the fall.     2 cycles after the top's core domain.
-``sensor_rst_n``    sensor_clk   through a two-stage synchronizer, on a      through the same synchronizer, on a         16 cycles
-                                 ``sensor_clk`` edge. ``ev_ready`` is low    ``sensor_clk`` edge. ``ev_ready`` rises     (200 ns)
+``sensor_rst_n``    sensor_clk   through a two-stage synchronizer, on a      through the same synchronizer, on a           16 cycles
+                                 ``sensor_clk`` edge. ``ev_ready`` is low    ``sensor_clk`` edge. ``ev_ready`` rises       (200 ns)
                                  from the third edge after the fall.         once the FIFO's reset handshake has ended.
-``axil_rst_n``      none         asynchronous. The AXI4-Lite ready and       through a two-stage reset synchronizer,     8 cycles
-                                 valid outputs fall at once.                 on an ``axil_clk`` edge.                    (136 ns)
-==================  ===========  ==========================================  ==========================================  ==================
+``axil_rst_n``      none         asynchronous. The AXI4-Lite ready and       through a two-stage reset synchronizer,       8 cycles
+                                 valid outputs fall at once.                 on an ``axil_clk`` edge.                      (136 ns)
+==================  ===========  ==========================================  ============================================  ==================
 
 ``core_rst_n`` and ``sensor_rst_n`` enter their synchronizers at the pins, so
 the SoC may drive them from any clock. The budgets of section 2.4 apply when
@@ -342,20 +376,25 @@ east die edges, as the following table gives. Each strap is 5.0 um wide and
 runs east to west across the whole die. The straps of the two nets alternate
 every 30 um, so each net has one strap every 60 um.
 
-=======  =========  ======  ============================  ==========  ==================
-Net      Layer      Straps  Strap centres, y (um)         Pins        Pin shape (um)
-=======  =========  ======  ============================  ==========  ==================
-``VDD``  TopMetal2  40      80.24 + 60 k, k = 0 to 39     40 west,    2.0 deep, 5.0 wide
-                                                          40 east
-``VSS``  TopMetal2  40      50.24 + 60 k, k = 0 to 39     40 west,    2.0 deep, 5.0 wide
-                                                          40 east
-=======  =========  ======  ============================  ==========  ==================
+=========  ===========  ========  ============================  ============  ==========
+Net        Layer        Straps    Strap centres, y (um)         Strap ends    Pin shapes
+=========  ===========  ========  ============================  ============  ==========
+``VDD``    TopMetal2    40        80.24 + 60 k, k = 0 to 39     40 west,      160
+                                                                40 east
+``VSS``    TopMetal2    40        50.24 + 60 k, k = 0 to 39     40 west,      160
+                                                                40 east
+=========  ===========  ========  ============================  ============  ==========
 
-The block expects to be fed at every strap end on both edges. The SoC's
-TopMetal2 grid should continue each strap straight on across the die edge.
+In the DEF of the top's final layout, each net is one pin of 160 shapes on
+TopMetal2, two at each strap end. One is a feed pin of 5.0 x 5.0 um, and the
+other, inside it, is 2.0 um deep and 5.0 um wide. Both reach the die edge.
+The layout checks of run 017 found all 160 shapes of each net at the west
+and east die edges. The block expects to be fed at every strap end on both
+edges. The SoC's TopMetal2 grid should continue each strap straight on across
+the die edge.
 The straps join the tiles' TopMetal1 supply pins and the spine's TopMetal1 and
 Metal5 straps below them. The static drops of section 5.3 take ideal supplies
-at all 80 pins of each net. Feeding one edge alone was not analysed.
+at all 160 pin shapes of each net. Feeding one edge alone was not analysed.
 
 5.2 Power of the workload run
 -----------------------------
@@ -363,17 +402,18 @@ at all 80 pins of each net. Feeding one edge alone was not analysed.
 The power of the block was computed by sign-off at the typical corner, with
 the activity of the bench's workload run, and is given in the following table.
 The activity comes from a run without cell delays, so glitch power is left
-out.
+out. Each tile counts in the block's figure with the power of the tile's own
+sign-off.
 
 ==========================================  ===============  ==========
 Figure                                      Value            Run
 ==========================================  ===============  ==========
-Block, four tiles included                  58.9 mW          011
-Each tile                                   12.5 mW          011
-Top's own logic and FIFO                    9.0 mW           011
-Mean current from ``VDD`` at 1.20 V         49 mA            011
-Leakage, top's own cells                    below 0.01 mW    011
-Workload run length                         138.9 us         011
+Block, four tiles included                  58.0 mW          017
+Each tile                                   12.2 mW          017
+Top's own logic and FIFO                    9.3 mW           017
+Mean current from ``VDD`` at 1.20 V         48 mA            017
+Leakage, top's own cells                    below 0.01 mW    017
+Workload run length                         138.9 us         017
 ==========================================  ===============  ==========
 
 5.3 Static drop
@@ -381,17 +421,17 @@ Workload run length                         138.9 us         011
 
 Each level's static drop was measured from its own supply pins, the top's
 from its TopMetal2 pins and the tile's from its TopMetal1 pins. The layout
-checks of run 011 read the figures of the following table. The drops of the
+checks of run 017 read the figures of the following table. The drops of the
 two levels add at a tile's cells, and the 3% limit is split 1.5% to each
 level.
 
-===============  ========  ========  ======  ==============================
-Level            ``VDD``   ``VSS``   Limit   Sum at a tile cell
-===============  ========  ========  ======  ==============================
-``yacuiba_ofe``  0.170%    0.166%    1.5%
-``ofe_tile``     0.063%    0.073%    1.5%
-Both                                 3.0%    0.233% ``VDD``, 0.239% ``VSS``
-===============  ========  ========  ======  ==============================
+=================  ========  ========  ======  ==============================
+Level              ``VDD``   ``VSS``   Limit   Sum at a tile cell
+=================  ========  ========  ======  ==============================
+``yacuiba_ofe``    0.170%    0.200%    1.5%
+``ofe_tile``       0.060%    0.072%    1.5%
+Both                                   3.0%    0.230% ``VDD``, 0.271% ``VSS``
+=================  ========  ========  ======  ==============================
 
 6. Layers
 =========
@@ -401,20 +441,20 @@ layer from Metal1 to TopMetal2 over the whole die, so the SoC may route
 nothing across the block and reaches it only at its pins. The tile's LEF
 obstructs Metal1 to TopMetal1 over the whole tile in the same way.
 
-===============  ===================  ===================  ===============================  ===================
-Level            Signals              Clock tree           Supplies                         Pins
-===============  ===================  ===================  ===============================  ===================
-``yacuiba_ofe``  Metal1 to TopMetal1  Metal2 to TopMetal1  Metal1 rails, Metal5 and         Metal3 signals,
-                                      with the H-tree on   TopMetal1 straps in the spine,   TopMetal2 supplies
-                                      Metal5 and           TopMetal2 straps over the die
-                                      TopMetal1
-``ofe_tile``     Metal1 to Metal5     Metal2 to Metal5     Metal1 rails, Metal5 straps      Metal2 and Metal3
-                                                           over the SRAMs, TopMetal1        signals, TopMetal1
-                                                           straps                           supplies
-===============  ===================  ===================  ===============================  ===================
+=================  =====================  =====================  ===============================  ===================
+Level              Signals                Clock tree             Supplies                         Pins
+=================  =====================  =====================  ===============================  ===================
+``yacuiba_ofe``    Metal1 to TopMetal1    Metal2 to TopMetal1    Metal1 rails, Metal5 and         Metal3 signals,
+                                          with the H-tree on     TopMetal1 straps in the spine,   TopMetal2 supplies
+                                          Metal5 and             TopMetal2 straps over the die
+                                          TopMetal1
+``ofe_tile``       Metal1 to Metal5       Metal2 to Metal5       Metal1 rails, Metal5 straps      Metal2 and Metal3
+                                                                 over the SRAMs, TopMetal1        signals, TopMetal1
+                                                                 straps                           supplies
+=================  =====================  =====================  ===============================  ===================
 
 The top routes no signal on TopMetal2, and the tile none above Metal5. The
-layout checks of run 011 found no signal wire above these layers.
+layout checks of run 017 found no signal wire above these layers.
 
 7. Keep-outs
 ============
@@ -430,7 +470,7 @@ Top, round each tile and the FIFO       10 um, where the top places no cell
 Top, channel between the tile columns   39.84 um, holding wires and a TopMetal1 supply pair only
 Top, over the tiles                     no cell or signal wire of the top, only its TopMetal2 straps
 Tile, die edge to core                  4.80 um west and east, 3.78 um south and north
-Tile, round each SRAM macro             10 um above and below, 30 um beside
+Tile, round each SRAM macro             10 um above and below, 40 um beside
 Tile, under each SRAM macro             100 um channel holding the macro's capture registers, write
                                         decode and hold cells
 Tile, west of the SRAM column           die margin closed to signals on Metal1 to Metal5
@@ -457,25 +497,36 @@ beside every input pin is the simple choice, and it is what the top does at
 the tile pins.
 
 Inside the block, the top's route stage puts a diode beside each tile input
-pin and beside each gate of the top that a tile output drives, and the router
-adds diodes where its own repair finds a net over the limit. The routed top of
-run 016 holds 733 diodes.
+pin and beside each gate of the top that a tile output drives. The routed top
+of run 017 holds 731 diodes, all of them placed there. The router's own
+repair added no diode at the top. Where its routing found 114 nets over the
+limit, it broke their wires with 115 jumpers, and the ECO stage's routing
+added one more.
+
+The tile's LEF view carries antenna values on its pins in the same way. Its
+107 input pins carry the gate area behind them and the cumulative ratios that
+the tile's side reaches, and most of them also the metal area of the tile's
+own wire. Its 96 output pins carry the diffusion area of their drivers.
+The top's router checks its own wires against these values. A net that
+crosses a tile edge is checked whole, with the tile's wires and gates and
+the top's wires and diodes together, only by the kit's antenna deck in its
+strict form on the merged top GDS, which runs 016 and 017 ran.
 
 The checks of the following table were run. The strict deck counts a diode
 as protecting a gate on a layer only once the layers up to that layer join
 them, where the kit's deck counts any diode on the net.
 
-=======================================  ==============================  ============  ==================
-Check                                    Layout                          Result        Run
-=======================================  ==============================  ============  ==================
-Router's antenna check, sign-off         routed tile database            0 nets,       011
-                                                                         0 pins
-Router's antenna check, sign-off         routed top database             0 nets,       011
-                                                                         0 pins
-Kit's antenna deck, strict form          merged top GDS, tiles and       0 items over  016
+=======================================  ==============================  ==============  ==================
+Check                                    Layout                          Result          Run
+=======================================  ==============================  ==============  ==================
+Router's antenna check, sign-off         routed tile database            0 nets over     017
+                                                                         the rules
+Router's antenna check, sign-off         routed top database             0 nets over     017
+                                                                         the rules
+Kit's antenna deck, strict form          merged top GDS, tiles and       0 items over    016, 017
                                          SRAMs included                  the ratio of
                                                                          200
-=======================================  ==============================  ============  ==================
+=======================================  ==============================  ==============  ==================
 
 9. Fill and density
 ===================
@@ -488,8 +539,8 @@ following table gives what the sign-off checks covered.
 Check                                          Coverage
 =============================================  =====================================================
 DRC, both levels                               the kit's deck without its density rules, clean
-                                               (run 011)
-LVS, both levels                               clean (run 011)
+                                               (run 017)
+LVS, both levels                               clean (run 017)
 SRAM macros in DRC and LVS                     black boxes, the kit's layouts not checked inside
 Tiles in the top's DRC and LVS                 black boxes, checked in the tile's own run
 Metal fill                                     not inserted at either level
@@ -506,7 +557,7 @@ Every flip-flop of the block is a scan flip-flop, and no chain mixes clocks.
 The 20 chains come out on ``scan_in`` and ``scan_out``, bit n of one to bit n
 of the other, as the following table gives. Bits 15:0 carry tile t's chain k
 at bit 4 t + k. The lengths are those of the scan shift check on the routed
-netlists in run 012, which found every chain whole, in order and with no
+netlists in run 017, which found every chain whole, in order and with no
 inversion.
 
 ============  ============  ==================================  ===========  =============
@@ -535,23 +586,26 @@ and enables every clock gate, so that gated registers shift too. ``test_mode``
 holds all three resets inactive, including ``axil_rst_n``, which it masks
 behind its synchronizer. The SRAM macros are not in any chain, and their BIST
 ports are tied off. The ``shift`` mode is timed at 40 ns with 10 ns of input
-and output delay at every pin. Run 011 read +8.08 ns of setup slack at the
-slow corner and +0.115 ns of hold slack at the fast corner in that mode. The
-scan shift check shifts all three clock pins from one 40 ns clock.
+and output delay at every pin. In that mode the top's sign-off of run 017
+read +8.131 ns of setup slack at the slow corner and +0.073 ns of hold slack
+at the fast corner, and flat timing in the same run +8.130 ns and +0.046 ns
+(section 3.4). The scan shift check shifts all three clock pins from one
+40 ns clock. Only the ``shift`` mode is constrained for test, so the capture
+cycle and the change of ``scan_en`` between shift and capture are not timed.
 
 11. Open items
 ==============
 
 The following items are open for the integration.
 
-* The block was never checked against the density rules and carries no metal
-  fill. The SoC's fill over the block changes its parasitics.
+* DRC ran without the density rules, and the block carries no metal fill.
+  The SoC's fill over the block changes its parasitics.
 * The SRAM macros were checked as black boxes in DRC and LVS.
-* Only the ``shift`` mode is constrained for test. The capture cycle and the
-  change of ``scan_en`` between shift and capture are not timed.
-* The SRAM macros have no test access from the SoC, since their BIST ports
-  are tied off.
-* The hand-off constraints source the sign-off command's port-budget helper,
-  and the tile's constraints also source the tile's budget file. Neither is
-  among the views of section 1.
-* Feeding the supplies at one die edge alone was not analysed.
+* The top's hold cells take 9.4% of its cell area against the limit of 10%,
+  and flat hold at the fast corner keeps +0.046 ns (run 017). Both are met
+  with little room.
+* The Liberty views were extracted with the kit's nominal rules at every
+  corner, while the parasitic views scale capacitance by 1.12 at the slow
+  corner and 0.88 at the fast corner.
+* Some branches stay unreached by the bench: 6 of the block's 405, 2 of
+  them in the tile (run 017). Run 010 lists them.

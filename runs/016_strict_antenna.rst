@@ -7,8 +7,9 @@
 Run 016: strict antenna check of the top
 ==============================================
 
-The tile's abstract carries no antenna values, so a net that crosses a tile
-edge is checked by neither level's router as a whole. The kit's antenna deck
+Each level's router checks a net that crosses a tile edge in two parts: the
+tile's own wires in the tile, and the top's wires against the areas that the
+tile's abstract gives at its pins. Neither sees the net whole. The kit's antenna deck
 counts a gate as protected once any diode shares its net, even where only a
 higher metal joins them. ``make antenna-check`` therefore derives a strict
 copy of that deck at run time, in which a diode protects a gate on a layer

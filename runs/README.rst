@@ -42,6 +42,10 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 014  ``8e23a3d``         both          mutants        -         -         -         -         -    -
 015  working tree        ``ofe_tile``  ECO            +0.35     0         +0.06     -         0    -
 016  ``3ebc239``         top           antenna deck   -         -         -         -         -    -
+017  ``92bfb36``         ``ofe_tile``  sign-off       +0.21     0         +0.11     0         0    344,319 (C=4)
+017  ``92bfb36``         top           sign-off       +0.91     0         +0.07     0         0    265,374
+017  ``92bfb36``         both          flat timing    +0.73     0         +0.05     -         -    -
+018  ``64c2b65``         both          sign-off       +0.21     0         +0.11     0         0    344,319 (tile)
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -65,4 +69,6 @@ Run    Record                                      Decision
 014    ``014_mutant_cases.rst``                    match latency checked cycle-exactly; set-pixel count proved
 015    ``015_eco_stage.rst``                       ECO stage after detailed routing, shown on three failing tiles
 016    ``016_strict_antenna.rst``                  strict antenna deck on the merged top GDS in make signoff
+017    ``017_release_signoff.rst``                 release bars; channel clock leaves moved into their fences
+018    ``018_release.rst``                         release 1.0: clean make signoff, SIGNOFF PASS at both levels
 =====  ==========================================  =====================================================
