@@ -10,12 +10,13 @@ Sign-off report excerpts, run 018
 The lines below are the check lines and verdicts of the two whole sign-off
 runs that ``make signoff`` made with the release bars in a clean checkout of
 ``64c2b65`` (run 018), tile first and then the top. The lines were copied
-from the run's log as it printed them.
+from the run's log as it printed them, with the lock check's note put in
+general words.
 
 Tile::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         no lock folder beside the checkout, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 2 s
@@ -54,7 +55,7 @@ Tile::
 Top::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         no lock folder beside the checkout, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed, 1 s
     PASS  design       14 of 14 items passed, 2 s
