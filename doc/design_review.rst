@@ -121,7 +121,7 @@ HR-5   medium    ``stale_slot`` forced high and ``~flush``       The bench check
                  ignored in the set-pixel count survived, the    cycle-exactly; the set-pixel count is proved    ``make formal-count`` and ``make
                  second with a written argument only             to reach no output                              formal-count-fails``
 HR-6   low       Pending rows said that the cell limits          The rows are removed; the specification says    ``signoff run --release``, which
-                 misstate the planned size                       how the outline holds the size                  allows nothing open (run 017)
+                 misstate the planned size                       how the outline holds the size                  allows nothing open (run 018)
 HR-7   high      No run held the release bars, and nothing       ``signoff run --release`` on both levels and    runs 017 and 018
                  followed detailed routing to repair a late      the project's scripts; an ECO stage after
                  miss                                            detailed routing                                run 015
