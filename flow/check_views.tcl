@@ -6,12 +6,11 @@
 source flow/scripts/load.tcl
 
 set corner    $::env(CORNER)
-set stage     $::env(VIEW_STAGE)
 set view_dir  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/abstract"}]
 set liberty   [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$view_dir/${level}_$corner.lib"}]
+set spef      [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$view_dir/${level}_$corner.spef"}]
 set lef       $view_dir/$level.lef
 set view_sdc  $view_dir/${level}_$corner.sdc
-set routed    $::env(VIEW_ROUTED_TIMES)
 
 # Ports whose worst slack is compared, one input and one output of each clock
 set probes {
@@ -32,6 +31,11 @@ set probes {
 }
 set slack_tolerance 0.020
 set supply_layer    [dict get {yacuiba_ofe TopMetal2 ofe_tile TopMetal1} $level]
+
+# Shares by which the SPEF view's totals may differ from sign-off's. The
+# view is a copy of sign-off's own file, so only rounding may part them.
+set capacitance_tolerance 0.0001
+set resistance_tolerance  0.0001
 
 # The probed ports are timed from and to the bare clock edge, so that the
 # layout and its view see the same budget. The comparison drops the mean
@@ -61,6 +65,174 @@ proc pin_use {type} {
     return [expr {$type in {POWER GROUND} ? $type : "SIGNAL"}]
 }
 
+set failed 0
+proc verdict {name pass text} {
+    global failed
+    if {!$pass} {
+        set failed 1
+    }
+    puts [format "%-4s  %-30s %s" [expr {$pass ? "pass" : "FAIL"}] $name $text]
+}
+
+# Nets, total capacitance in pF and total resistance in ohms of a SPEF
+# file. Nets that reach no instance pin are listed apart, since sign-off's
+# extraction leaves out such bare ports.
+proc spef_summary {path} {
+    set file [open $path]
+    set names {}
+    set nets {}
+    set bare_ports {}
+    set units {}
+    set total_capacitance 0.0
+    set total_resistance  0.0
+    set section header
+    while {[gets $file line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        set key [lindex $fields 0]
+        switch -exact -- $key {
+            *C_UNIT - *R_UNIT {
+                dict set units $key [lrange $fields 1 2]
+            }
+            *NAME_MAP {
+                set section names
+            }
+            *PORTS - *POWER_NETS - *GROUND_NETS - *DEFINE - *PDEFINE {
+                set section other
+            }
+            *D_NET {
+                set index [lindex $fields 1]
+                set net [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+                dict set nets $net 1
+                set total_capacitance [expr {$total_capacitance + [lindex $fields 2]}]
+                set instance_pin 0
+                set section net
+            }
+            *CONN - *CAP - *RES {
+                set section [string tolower [string range $key 1 end]]
+            }
+            *END {
+                if {!$instance_pin} {
+                    dict set bare_ports $net 1
+                }
+                set section other
+            }
+            default {
+                if {$section eq "names" && [llength $fields] == 2} {
+                    dict set names $key [lindex $fields 1]
+                } elseif {$section eq "conn" && $key eq "*I"} {
+                    set instance_pin 1
+                } elseif {$section eq "res" && [llength $fields] == 4} {
+                    set total_resistance [expr {$total_resistance + [lindex $fields 3]}]
+                }
+            }
+        }
+    }
+    close $file
+
+    foreach key {*C_UNIT *R_UNIT} {
+        if {![dict exists $units $key]} {
+            error "$path has no $key line"
+        }
+    }
+    lassign [dict get $units *C_UNIT] scale unit
+    set total_capacitance [expr {$total_capacitance * $scale * [dict get {PF 1.0 FF 0.001} [string toupper $unit]]}]
+    lassign [dict get $units *R_UNIT] scale unit
+    set total_resistance [expr {$total_resistance * $scale * [dict get {OHM 1.0 KOHM 1000.0} [string toupper $unit]]}]
+    foreach net [dict keys $bare_ports] {
+        dict unset nets $net
+    }
+    return [dict create capacitance_unit [dict get $units *C_UNIT] nets $nets bare_ports [dict size $bare_ports] \
+        capacitance $total_capacitance resistance $total_resistance]
+}
+
+# Record that the timing view keeps of its parasitics, from the comment of
+# its library group
+proc liberty_record {path} {
+    set file [open $path]
+    set in_library 0
+    set record ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*library\s*\(} $line]} {
+            set in_library 1
+        } elseif {$in_library && [regexp {^\s*cell\s*\(} $line]} {
+            break
+        } elseif {$in_library && [regexp {^\s*comment\s*:\s*"(.*)"\s*;} $line -> record]} {
+            break
+        }
+    }
+    close $file
+    if {!$in_library} {
+        error "$path holds no library group"
+    }
+    return $record
+}
+
+if {$::env(VIEW_CHECK_STEP) eq "extraction"} {
+    # ------------------------------------------------------------------------
+    # Extraction of the views
+    # ------------------------------------------------------------------------
+
+    puts "Extraction of $level at $corner: [file tail $liberty], [file tail $spef]"
+
+    # The timing view must have been characterised on this very SPEF view
+    if {[catch {liberty_record $liberty} record]} {
+        verdict "Liberty record" 0 "unreadable: $record"
+    } elseif {![regexp {sha256 ([0-9a-f]{64})} $record -> recorded]} {
+        verdict "Liberty record" 0 "no record of the parasitics in the library comment \"$record\""
+    } elseif {[catch {lindex [exec sha256sum $spef] 0} digest]} {
+        verdict "Liberty record" 0 "SPEF view unreadable: [lindex [split $digest "\n"] 0]"
+    } else {
+        verdict "Liberty record" [expr {$recorded eq $digest}] \
+            "recorded [string range $recorded 0 11], SPEF view [string range $digest 0 11]"
+    }
+
+    # The SPEF view against sign-off's parasitics of the same corner
+    if {[info exists ::env(VIEW_SIGNOFF_SPEF)]} {
+        set signoff_spef $::env(VIEW_SIGNOFF_SPEF)
+        if {[catch {spef_summary $spef} view]} {
+            verdict "SPEF view" 0 "unreadable: $view"
+        } elseif {[catch {spef_summary $signoff_spef} signoff]} {
+            verdict "Sign-off SPEF" 0 "unreadable: $signoff"
+        } else {
+            puts "Sign-off parasitics  $signoff_spef"
+
+            set view_unit    [dict get $view capacitance_unit]
+            set signoff_unit [dict get $signoff capacitance_unit]
+            verdict "C_UNIT" [expr {$view_unit eq $signoff_unit}] "view $view_unit, sign-off $signoff_unit"
+
+            set view_nets    [dict get $view nets]
+            set signoff_nets [dict get $signoff nets]
+            set only_view    [lmap net [dict keys $view_nets] {if {[dict exists $signoff_nets $net]} continue; set net}]
+            set only_signoff [lmap net [dict keys $signoff_nets] {if {[dict exists $view_nets $net]} continue; set net}]
+            set text [format "%d in the view, %d in sign-off's, bare ports %d and %d" [dict size $view_nets] \
+                [dict size $signoff_nets] [dict get $view bare_ports] [dict get $signoff bare_ports]]
+            if {$only_view ne "" || $only_signoff ne ""} {
+                append text ", only in the view: [lrange $only_view 0 4], only in sign-off's: [lrange $only_signoff 0 4]"
+            }
+            verdict "Nets" [expr {$only_view eq "" && $only_signoff eq ""}] $text
+
+            foreach {quantity unit tolerance} [list capacitance pF $capacitance_tolerance resistance ohm $resistance_tolerance] {
+                set view_total    [dict get $view $quantity]
+                set signoff_total [dict get $signoff $quantity]
+                set share [expr {$signoff_total > 0 ? $view_total / $signoff_total - 1 : "inf"}]
+                verdict "Total $quantity" [expr {$share ne "inf" && abs($share) <= $tolerance}] \
+                    [format "view %.4g %s, sign-off %.4g %s, difference %+.2f%%, limit %.0f%%" $view_total $unit \
+                        $signoff_total $unit [expr {$share eq "inf" ? 100.0 : 100.0 * $share}] [expr {100.0 * $tolerance}]]
+            }
+        }
+    }
+
+    if {$failed} {
+        puts "View check FAILED  $level $corner extraction"
+        exit 1
+    }
+    puts "View check passed  $level $corner extraction"
+    exit
+}
+
+set stage  $::env(VIEW_STAGE)
+set routed $::env(VIEW_ROUTED_TIMES)
+
 if {$::env(VIEW_CHECK_STEP) eq "routed"} {
     # ------------------------------------------------------------------------
     # Routed level
@@ -74,7 +246,10 @@ if {$::env(VIEW_CHECK_STEP) eq "routed"} {
     read_sdc $view_sdc
     source $platform/setRC.tcl
     set_propagated_clock [all_clocks]
-    read_spef $view_dir/${level}_$corner.spef
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    set_hierarchy_separator $divider
+    read_spef $spef
+    set_hierarchy_separator /
 
     set pins {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -95,15 +270,6 @@ if {$::env(VIEW_CHECK_STEP) eq "routed"} {
 
 proc lookup {values key} {
     return [expr {[dict exists $values $key] ? [dict get $values $key] : ""}]
-}
-
-set failed 0
-proc verdict {name pass text} {
-    global failed
-    if {!$pass} {
-        set failed 1
-    }
-    puts [format "%-4s  %-30s %s" [expr {$pass ? "pass" : "FAIL"}] $name $text]
 }
 
 source $routed
