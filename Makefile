@@ -260,7 +260,7 @@ include flow/antenna.mk
 CI_STEPS := tools-present function-tile function-top synth-tile synth-top sdc-tile sdc-top \
             $(TILE_PLACE_TARGET) equivalence-tile early-tile early-top $(FLOORPLAN_CHECK) \
             scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails \
-            formal-count formal-count-fails antenna-check-fails
+            formal-count formal-count-fails antenna-check-fails views-check-extraction-fails
 
 ci:
 	@passed=0; failed=0; \
@@ -285,6 +285,6 @@ all: synth-tile synth-top sdc-tile sdc-top $(PHYSICAL_RESULTS) equivalence-tile
 
 clean:
 	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff \
-	    $(BUILD)/formal
+	    $(BUILD)/formal $(BUILD)/fill_timing $(BUILD)/handoff_sdc $(BUILD)/view_checks
 
 .PHONY: all clean

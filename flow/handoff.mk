@@ -3,10 +3,6 @@
 # Flat timing, layout checks, hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_RUNS     := $(BUILD)/signoff-runs
-TILE_SIGNOFF_OUT ?= $(SIGNOFF_RUNS)/ofe_tile.full
-TOP_SIGNOFF_OUT  ?= $(SIGNOFF_RUNS)/yacuiba_ofe.full
-
 # Whole runs hold the release bars, under which nothing may stay open
 SIGNOFF_FLAGS    ?= --release
 
@@ -16,9 +12,6 @@ SIGNOFF_JOBS     ?= $(THREADS)
 
 # Steps run in a make of their own read the same makefiles
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-
-# Corner names of the views, and of sign-off's parasitics
-HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # toml_files CONFIG: the layout files and macro views that a sign-off configuration names
 toml_files = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
@@ -120,9 +113,10 @@ layout-checks:
 # Hand-off views
 # ============================================================================
 
-# What each level hands on: its signed-off GDS, the tile's abstract and
-# timing views from its routed database, and the netlist and parasitics of
-# the last whole sign-off run. Nothing here is committed.
+# What each level hands on: its signed-off GDS, its abstract and timing
+# views from its routed database, and the netlist and parasitics of the last
+# whole sign-off run, on which the timing views are characterised. Nothing
+# here is committed.
 HANDOFF_DIR := $(BUILD)/handoff
 
 # handoff_copy TARGET SOURCE
@@ -132,14 +126,39 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-# handoff_sdc TARGET SOURCE: the mode's constraints with the files that it
-# sources from the project written in, so that the copy stands alone beside
-# the sign-off command's own helper
+# Each mode's constraints in their sign-off form, with the files that they
+# source from the project written in. They still source the sign-off
+# command's helper, which an SoC team lacks, so they stay out of the
+# hand-off and only feed its constraints.
+HANDOFF_SDC_DIR   := $(BUILD)/handoff_sdc
+HANDOFF_SDC_STAGE := $(FINAL_STAGE)
+
+# handoff_sdc LEVEL MODE SIGNOFF_OUT: the sign-off form, and from it one
+# hand-off file for each corner
 define handoff_sdc
-$(1): $(2) $(wildcard $(dir $(2))budget.sdc)
+$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(2).sdc: constraints/$(1)/$(2).sdc $(wildcard constraints/$(1)/budget.sdc)
 	@mkdir -p $$(@D)
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    sys.stdout.write(re.sub(r"^source (constraints/\S+)$$$$", lambda m: open(m.group(1)).read(), text, flags=re.M))' $$< > $$@
+$(foreach pair,$(HANDOFF_CORNERS),
+$(call handoff_sdc_corner,$(1),$(2),$(3),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))
+endef
+
+# handoff_sdc_corner LEVEL MODE SIGNOFF_OUT CORNER SIGNOFF_CORNER: the
+# clock arrivals of the routed database at one corner, with the run's
+# parasitics, written into the constraints as numbers
+define handoff_sdc_corner
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(4).sdc: $(HANDOFF_SDC_DIR)/$(1)/$(1)_$(2).sdc $(BUILD)/$(1)/$(HANDOFF_SDC_STAGE).odb \
+    $(3)/parasitics/$(5).spef $(3)/report.json flow/handoff_sdc.tcl \
+    $(if $(filter yacuiba_ofe,$(1)),$(TILE_VIEW_DIR)/ofe_tile_$(4).lib $(TILE_VIEW_DIR)/ofe_tile.lef)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) TILE_VIEWS=$(TILE_VIEW_DIR) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(4) HANDOFF_SOURCE=$$< \
+	    HANDOFF_ORIGIN=constraints/$(1)/$(2).sdc HANDOFF_DB=$(BUILD)/$(1)/$(HANDOFF_SDC_STAGE).odb HANDOFF_RUN=$(3) \
+	    HANDOFF_OUTPUT=$$@ $(PNR) -log $(HANDOFF_SDC_DIR)/$(1)/$(1)_$(2)_$(4).log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_SDC_DIR)/$(1)/$(1)_$(2)_$(4).log; rm -f $$@; exit 1; }
+	@grep '^Hand-off SDC  ' $(HANDOFF_SDC_DIR)/$(1)/$(1)_$(2)_$(4).log
+
+HANDOFF_SDC_FILES += $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(4).sdc
 endef
 
 # handoff_level LEVEL CONFIG SIGNOFF_OUT
@@ -149,11 +168,11 @@ $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(3)/layout/final.v)
 $(foreach pair,$(HANDOFF_CORNERS),
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef,$(3)/parasitics/$(lastword $(subst :, ,$(pair))).spef))
 $(foreach mode,func shift,
-$(call handoff_sdc,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc))
+$(call handoff_sdc,$(1),$(mode),$(3)))
 
 HANDOFF_VIEWS += $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v \
                  $(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef) \
-                 $(foreach mode,func shift,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+                 $(foreach mode,func shift,$(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(firstword $(subst :, ,$(pair))).sdc))
 endef
 
 $(eval $(call handoff_level,ofe_tile,signoff/ofe_tile.toml,$(TILE_SIGNOFF_OUT)))
@@ -178,13 +197,81 @@ $(TOP_SIGNOFF_OUT)/%:
 
 # The tile's views are always those of its routed database
 handoff:
-	$(SUBMAKE) TILE_ABSTRACT_STAGE=7_eco handoff-views
+	$(SUBMAKE) TILE_ABSTRACT_STAGE=$(FINAL_STAGE) handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
 	@echo "$(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/SHA256SUMS"
 
 .PHONY: handoff handoff-views
+
+# ============================================================================
+# Hand-off constraints
+# ============================================================================
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# Each level's hand-off constraints are timed on its hand-off views and the
+# kit's libraries alone, one mode and corner in each session, and their
+# worst slacks compared with those of the last whole sign-off run.
+HANDOFF_SDC_CHECK_DIR     := $(HANDOFF_SDC_DIR)/check
+HANDOFF_SDC_CHECK_CORNERS := slow fast
+HANDOFF_SDC_SESSIONS      := $(foreach level,ofe_tile yacuiba_ofe,$(foreach mode,func shift,\
+                             $(foreach corner,$(HANDOFF_SDC_CHECK_CORNERS),$(level):$(mode):$(corner))))
+HANDOFF_SDC_VERDICTS      := '^(pass|FAIL|Hand-off SDC check)'
+
+HANDOFF_SDC_CHECK_INPUTS := $(TILE_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/ofe_tile/ofe_tile.lef \
+                            $(foreach level,ofe_tile yacuiba_ofe,$(HANDOFF_DIR)/$(level)/$(level).v \
+                            $(foreach corner,$(HANDOFF_SDC_CHECK_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef \
+                            $(HANDOFF_DIR)/ofe_tile/ofe_tile_$(corner).lib \
+                            $(foreach mode,func shift,$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+# handoff_sdc_check LEVEL MODE CORNER SDC REPORT LOG: one session
+handoff_sdc_check = LEVEL=$(1) TILE_VIEWS=$(HANDOFF_DIR)/ofe_tile CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+                    CHECK_VIEWS=$(HANDOFF_DIR) CHECK_SDC=$(4) CHECK_REPORT=$(5) \
+                    $(PNR) flow/check_handoff_sdc.tcl > $(6) 2>&1
+
+handoff-sdc-check: $(HANDOFF_SDC_CHECK_INPUTS) flow/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)
+	@failed=0; \
+	for session in $(HANDOFF_SDC_SESSIONS); do \
+	    IFS=: read -r level mode corner <<< "$$session"; \
+	    name=$${level}_$${mode}_$$corner; log=$(HANDOFF_SDC_CHECK_DIR)/$$name.log; \
+	    run=$$(if [ $$level = ofe_tile ]; then echo $(TILE_SIGNOFF_OUT); else echo $(TOP_SIGNOFF_OUT); fi); \
+	    $(call handoff_sdc_check,$$level,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$name.sdc,$$run/report.json,$$log) \
+	        || failed=1; \
+	    grep -E $(HANDOFF_SDC_VERDICTS) $$log | sed "s/^/$$level $$mode $$corner  /"; \
+	    grep -q '^Hand-off SDC check' $$log || { tail -5 $$log; echo "hand-off SDC check stopped without a verdict, see $$log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# handoff_sdc_fails NAME SDC FAULT: the check must fail on the tile's
+# functional constraints at the slow corner for the planted fault
+define handoff_sdc_fails
+	@if $(call handoff_sdc_check,ofe_tile,func,slow,$(2),$(TILE_SIGNOFF_OUT)/report.json,$(HANDOFF_SDC_CHECK_DIR)/fails_$(1).log); then \
+	    echo "hand-off SDC check passed $(2)"; exit 1; \
+	elif ! grep -q '^Hand-off SDC check FAILED' $(HANDOFF_SDC_CHECK_DIR)/fails_$(1).log \
+	        || ! grep -q '^FAIL  $(3) ' $(HANDOFF_SDC_CHECK_DIR)/fails_$(1).log; then \
+	    tail -20 $(HANDOFF_SDC_CHECK_DIR)/fails_$(1).log; echo "hand-off SDC check stopped without failing $(2) for $(3)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(HANDOFF_SDC_CHECK_DIR)/fails_$(1).log
+	@echo "hand-off SDC check failed $(2), as it should"
+endef
+
+# The check must fail on the sign-off form, which sources the helper, and
+# on a copy of the hand-off file with 0.20 ns more hold uncertainty
+handoff-sdc-check-fails: $(HANDOFF_SDC_DIR)/ofe_tile/ofe_tile_func.sdc $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc \
+    $(HANDOFF_DIR)/ofe_tile/ofe_tile.v $(HANDOFF_DIR)/ofe_tile/ofe_tile_slow.spef $(TILE_SIGNOFF_OUT)/report.json \
+    flow/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)
+	$(call handoff_sdc_fails,signoff_form,$(HANDOFF_SDC_DIR)/ofe_tile/ofe_tile_func.sdc,source)
+	sed 's/^set_clock_uncertainty -hold  0.05 /set_clock_uncertainty -hold  0.25 /' $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc \
+	    > $(HANDOFF_SDC_CHECK_DIR)/wide_hold.sdc
+	@grep -q '^set_clock_uncertainty -hold  0.25 ' $(HANDOFF_SDC_CHECK_DIR)/wide_hold.sdc \
+	    || { echo "no hold uncertainty to widen in $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc"; exit 1; }
+	$(call handoff_sdc_fails,wide_hold,$(HANDOFF_SDC_CHECK_DIR)/wide_hold.sdc,hold inside)
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-fails
 
 # ============================================================================
 # Sign-off
@@ -194,8 +281,8 @@ handoff-views: $(HANDOFF_VIEWS)
 # first, and the top on the tile's routed views. Each whole run has its own
 # folder. The project's own checks then run on the routed layouts. Every
 # step runs whatever the others do, and the closing line counts them.
-ROUTED_LAYOUT := TILE_ABSTRACT_STAGE=7_eco TILE_LAYOUT_DB=$(BUILD)/ofe_tile/7_eco.odb \
-                 TILE_LAYOUT_NETLIST=$(BUILD)/ofe_tile/7_eco.v TOP_SCAN_DB=$(BUILD)/yacuiba_ofe/7_eco.odb
+ROUTED_LAYOUT := TILE_ABSTRACT_STAGE=$(FINAL_STAGE) TILE_LAYOUT_DB=$(BUILD)/ofe_tile/$(FINAL_STAGE).odb \
+                 TILE_LAYOUT_NETLIST=$(BUILD)/ofe_tile/$(FINAL_STAGE).v TOP_SCAN_DB=$(BUILD)/yacuiba_ofe/$(FINAL_STAGE).odb
 
 signoff-build-tile:
 	$(SUBMAKE) $(call toml_files,signoff/ofe_tile.toml)
@@ -214,7 +301,7 @@ signoff-run-top:
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
-                 flat-timing antenna-check antenna-check-fails
+                 flat-timing fill-timing antenna-check antenna-check-fails
 
 signoff:
 	@passed=0; failed=0; \
@@ -230,3 +317,32 @@ signoff:
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff signoff-build-tile signoff-build-top signoff-run-tile signoff-run-top
+
+# ============================================================================
+# Fill and timing
+# ============================================================================
+
+# Each level's worst slacks with the fill as grounded metal and without it,
+# one session for each mode, corner and case; the summary gives the shifts
+FILL_TIMING_DIR := $(BUILD)/fill_timing
+
+fill-timing: flow/fill_timing.tcl $(BUILD)/ofe_tile/$(FINAL_STAGE).odb $(BUILD)/yacuiba_ofe/$(FINAL_STAGE).odb
+	@mkdir -p $(FILL_TIMING_DIR)
+	@rm -f $(FILL_TIMING_DIR)/summary.txt
+	@failed=0; \
+	for level in ofe_tile yacuiba_ofe; do for mode in func shift; do for corner in slow fast; do \
+	    for fill in 0 1; do \
+	        name=$${level}_$${mode}_$${corner}_$$fill; \
+	        $(call level_environment,$$level) FILL_CORNER=$$corner FILL_MODE=$$mode FILL_AS_GROUND=$$fill \
+	            FILL_REPORT=$(FILL_TIMING_DIR)/$$name.rpt $(PNR) -log $(FILL_TIMING_DIR)/$$name.log flow/fill_timing.tcl \
+	            > /dev/null || { echo "fill timing FAILED  $$name, see $(FILL_TIMING_DIR)/$$name.log"; failed=1; }; \
+	    done; \
+	    base=$(FILL_TIMING_DIR)/$${level}_$${mode}_$${corner}; \
+	    paste $${base}_0.rpt $${base}_1.rpt | awk -v name="$$level $$mode $$corner" \
+	        '$$1 == "setup" || $$1 == "hold" { printf "%-28s %-5s without %8.4f  with %8.4f  shift %+7.4f ns\n", name, $$1, $$2, $$5, $$5 - $$2 } \
+	         $$1 == "net_capacitance_pf" { printf "%-28s cap   without %8.1f  with %8.1f  shift %+6.2f%%\n", name, $$2, $$4, 100 * ($$4 / $$2 - 1) }' \
+	        | tee -a $(FILL_TIMING_DIR)/summary.txt; \
+	done; done; done; \
+	exit $$failed
+
+.PHONY: fill-timing

@@ -10,6 +10,16 @@ PICTURE_WINDOW   ?= QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init
 PICTURE_PALETTE  ?= magick
 PYTHON           ?= python3
 
+# Whole sign-off runs, whose parasitics the routed timing views are
+# characterised on, and the corner names of the views and of the runs
+SIGNOFF_RUNS     := $(BUILD)/signoff-runs
+TILE_SIGNOFF_OUT ?= $(SIGNOFF_RUNS)/ofe_tile.full
+TOP_SIGNOFF_OUT  ?= $(SIGNOFF_RUNS)/yacuiba_ofe.full
+HANDOFF_CORNERS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# The last stage of both levels, which sign-off reads
+FINAL_STAGE   := 8_fill
+
 TILE_VIEW_DIR := $(BUILD)/ofe_tile/abstract
 TILE_VIEWS    := $(foreach corner,$(PHYSICAL_CORNERS),$(TILE_VIEW_DIR)/ofe_tile_$(corner).lib) \
                  $(TILE_VIEW_DIR)/ofe_tile.lef
@@ -49,14 +59,19 @@ $(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb 
 $(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6))
 $(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb flow/scripts/block_diodes.tcl)
 $(call layout_stage,$(1),7_eco,flow/scripts/eco.tcl,$(BUILD)/$(1)/6_route.odb flow/scripts/modes.tcl constraints/$(1)/shift.sdc)
+$(call layout_stage,$(1),8_fill,flow/scripts/fill.tcl,$(BUILD)/$(1)/7_eco.odb flow/$(1)/fill.tcl $(BUILD)/$(1)/fill/rules.json)
+
+$(BUILD)/$(1)/fill/rules.json: flow/fill_rules.py
+	$(PYTHON) flow/fill_rules.py --router-rules $$@ --activ-rules $(BUILD)/$(1)/fill/activ.json
 
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
 $(1)-cts: $(BUILD)/$(1)/$(3).odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(1)-fill: $(BUILD)/$(1)/8_fill.odb
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-fill
 endef
 
 TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
@@ -76,13 +91,20 @@ $(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top
 TILE_GDS      := $(BUILD)/ofe_tile/ofe_tile.gds
 GDS_TECH_DIR  := $(BUILD)/ofe_tile/gds_tech
 
-$(eval $(call content_stamp,ofe_tile-gds,$(BUILD)/ofe_tile/7_eco.def flow/scripts/gds.py,$(TILE_MACROS)))
+TILE_STREAMED := $(BUILD)/ofe_tile/ofe_tile_streamed.gds
 
+$(eval $(call content_stamp,ofe_tile-gds,$(BUILD)/ofe_tile/$(FINAL_STAGE).def flow/scripts/gds.py flow/scripts/fill_activ.py \
+    $(BUILD)/ofe_tile/fill/rules.json,$(TILE_MACROS)))
+
+# Streamed, then filled with Activ, which the router cannot draw
 $(TILE_GDS): $(STAMPS)/ofe_tile-gds.sha256
-	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/ofe_tile/7_eco.def --top ofe_tile --tech-dir $(GDS_TECH_DIR) \
-	    --macros $(TILE_MACROS) --output $@ > $(BUILD)/ofe_tile/7_gds.log 2>&1 \
-	    || { tail -20 $(BUILD)/ofe_tile/7_gds.log; exit 1; }
-	@tail -1 $(BUILD)/ofe_tile/7_gds.log
+	$(PYTHON) flow/scripts/gds.py --def $(BUILD)/ofe_tile/$(FINAL_STAGE).def --top ofe_tile --tech-dir $(GDS_TECH_DIR) \
+	    --macros $(TILE_MACROS) --output $(TILE_STREAMED) > $(BUILD)/ofe_tile/8_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/ofe_tile/8_gds.log; exit 1; }
+	@tail -1 $(BUILD)/ofe_tile/8_gds.log
+	$(PYTHON) flow/scripts/fill_activ.py --gds $(TILE_STREAMED) --top ofe_tile --rules $(BUILD)/ofe_tile/fill/activ.json \
+	    --output $@ > $(BUILD)/ofe_tile/8_activ_fill.log 2>&1 || { tail -20 $(BUILD)/ofe_tile/8_activ_fill.log; exit 1; }
+	@tail -1 $(BUILD)/ofe_tile/8_activ_fill.log
 
 ofe_tile-gds: $(TILE_GDS)
 ofe_tile-final: ofe_tile-route ofe_tile-gds $(IMAGE_DIR)/ofe_tile_routed.png
@@ -95,15 +117,22 @@ ofe_tile-final: ofe_tile-route ofe_tile-gds $(IMAGE_DIR)/ofe_tile_routed.png
 
 TOP_GDS := $(BUILD)/yacuiba_ofe/yacuiba_ofe.gds
 
-$(eval $(call content_stamp,yacuiba_ofe-gds,$(BUILD)/yacuiba_ofe/7_eco.def $(TILE_GDS) $(TILE_VIEW_DIR)/ofe_tile.lef \
-    flow/scripts/gds_top.py,$(TOP_MACROS)))
+TOP_STREAMED := $(BUILD)/yacuiba_ofe/yacuiba_ofe_streamed.gds
 
+$(eval $(call content_stamp,yacuiba_ofe-gds,$(BUILD)/yacuiba_ofe/$(FINAL_STAGE).def $(TILE_GDS) $(TILE_VIEW_DIR)/ofe_tile.lef \
+    flow/scripts/gds_top.py flow/scripts/fill_activ.py $(BUILD)/yacuiba_ofe/fill/rules.json,$(TOP_MACROS)))
+
+# The tiles hold their own fill, so the top's Activ fill keeps off them
 $(TOP_GDS): $(STAMPS)/yacuiba_ofe-gds.sha256
-	$(PYTHON) flow/scripts/gds_top.py --def $(BUILD)/yacuiba_ofe/7_eco.def --top yacuiba_ofe \
+	$(PYTHON) flow/scripts/gds_top.py --def $(BUILD)/yacuiba_ofe/$(FINAL_STAGE).def --top yacuiba_ofe \
 	    --tech-dir $(BUILD)/yacuiba_ofe/gds_tech --macros $(TOP_MACROS) \
-	    --block ofe_tile $(TILE_VIEW_DIR)/ofe_tile.lef $(TILE_GDS) --output $@ > $(BUILD)/yacuiba_ofe/7_gds.log 2>&1 \
-	    || { tail -20 $(BUILD)/yacuiba_ofe/7_gds.log; exit 1; }
-	@tail -1 $(BUILD)/yacuiba_ofe/7_gds.log
+	    --block ofe_tile $(TILE_VIEW_DIR)/ofe_tile.lef $(TILE_GDS) --output $(TOP_STREAMED) > $(BUILD)/yacuiba_ofe/8_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/yacuiba_ofe/8_gds.log; exit 1; }
+	@tail -1 $(BUILD)/yacuiba_ofe/8_gds.log
+	$(PYTHON) flow/scripts/fill_activ.py --gds $(TOP_STREAMED) --top yacuiba_ofe --rules $(BUILD)/yacuiba_ofe/fill/activ.json \
+	    --blocks ofe_tile --output $@ > $(BUILD)/yacuiba_ofe/8_activ_fill.log 2>&1 \
+	    || { tail -20 $(BUILD)/yacuiba_ofe/8_activ_fill.log; exit 1; }
+	@tail -1 $(BUILD)/yacuiba_ofe/8_activ_fill.log
 
 yacuiba_ofe-gds: $(TOP_GDS)
 
@@ -121,8 +150,8 @@ clock-check: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS)
 	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/clock_check.log
 
 # The same figures on the routed top, with its extracted parasitics
-clock-check-routed: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS) $(BUILD)/yacuiba_ofe/7_eco.odb
-	$(call level_environment,yacuiba_ofe) CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_STAGE=7_eco $(PNR) flow/check_clock.tcl \
+clock-check-routed: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS) $(BUILD)/yacuiba_ofe/$(FINAL_STAGE).odb
+	$(call level_environment,yacuiba_ofe) CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_STAGE=$(FINAL_STAGE) $(PNR) flow/check_clock.tcl \
 	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/clock_check_routed.log
 
 # The check must fail on limits that no tree meets
@@ -150,17 +179,24 @@ yacuiba_ofe-final: yacuiba_ofe-route yacuiba_ofe-gds clock-check clock-check-rou
 
 # The views come from the routed tile once it exists, else from the placed
 # one, which is as far as continuous integration builds
-TILE_ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/ofe_tile/7_eco.odb),7_eco,4_place)
+TILE_ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/ofe_tile/$(FINAL_STAGE).odb),$(FINAL_STAGE),4_place)
+
+# view_signoff_spef LEVEL CORNER: the corner's parasitics of the level's last
+# whole sign-off run, on which its routed timing view is characterised
+signoff_corner    = $(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
+view_signoff_spef = $(if $(filter ofe_tile,$(1)),$(TILE_SIGNOFF_OUT),$(TOP_SIGNOFF_OUT))/parasitics/$(call signoff_corner,$(2)).spef
+abstract_spef     = $(if $(filter 4_place,$(TILE_ABSTRACT_STAGE)),,$(call view_signoff_spef,ofe_tile,$(1)))
 
 # Each corner's view is written in a session of its own
 define abstract_corner
-$$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/$(TILE_ABSTRACT_STAGE).odb \
+$$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/$(TILE_ABSTRACT_STAGE).odb $(call abstract_spef,$(1)) \
     constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc flow/scripts/abstract.tcl flow/scripts/load.tcl \
     flow/ofe_tile/settings.tcl,\
     $(PNR_VERSION) $(TILE_ABSTRACT_STAGE)))
 
 $(TILE_VIEW_DIR)/ofe_tile_$(1).lib: $(STAMPS)/ofe_tile-abstract-$(1).sha256
-	$$(call run_layout,ofe_tile,flow/scripts/abstract.tcl,CORNER=$(1) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE))
+	$$(call run_layout,ofe_tile,flow/scripts/abstract.tcl,CORNER=$(1) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) \
+	    ABSTRACT_SPEF=$(call abstract_spef,$(1)))
 endef
 
 $(foreach corner,$(PHYSICAL_CORNERS),$(eval $(call abstract_corner,$(corner))))
@@ -187,9 +223,9 @@ $(IMAGE_DIR)/$(1)_$(3).png: $(BUILD)/$(1)/$(2).def flow/scripts/picture.tcl
 endef
 
 $(eval $(call picture,ofe_tile,4_place,placed,))
-$(eval $(call picture,ofe_tile,7_eco,routed,))
+$(eval $(call picture,ofe_tile,$(FINAL_STAGE),routed,))
 $(eval $(call picture,yacuiba_ofe,4_place,placed,$(TILE_VIEW_DIR)/ofe_tile.lef))
-$(eval $(call picture,yacuiba_ofe,7_eco,routed,$(TILE_VIEW_DIR)/ofe_tile.lef))
+$(eval $(call picture,yacuiba_ofe,$(FINAL_STAGE),routed,$(TILE_VIEW_DIR)/ofe_tile.lef))
 
 # The H-tree is drawn with rulers, which only the viewer's window offers. A
 # script that stops leaves the window open, hence the time limit.
@@ -215,9 +251,9 @@ floorplan-check-ofe_tile floorplan-check-yacuiba_ofe: floorplan-check-%: $(BUILD
 
 # The routed layouts must keep the floorplan, the fences and the chains
 floorplan-check-routed-ofe_tile floorplan-check-routed-yacuiba_ofe: floorplan-check-routed-%: \
-    $(BUILD)/%/7_eco.def flow/check_floorplan.py
+    $(BUILD)/%/$(FINAL_STAGE).def flow/check_floorplan.py
 	TILE_VIEWS=$(TILE_VIEW_DIR) $(PYTHON) flow/check_floorplan.py --level $* \
-	    --def $(BUILD)/$*/7_eco.def --settings flow/$*/settings.tcl | tee $(BUILD)/$*/floorplan_check_routed.log
+	    --def $(BUILD)/$*/$(FINAL_STAGE).def --settings flow/$*/settings.tcl | tee $(BUILD)/$*/floorplan_check_routed.log
 
 floorplan-checks-routed: floorplan-check-routed-ofe_tile floorplan-check-routed-yacuiba_ofe
 

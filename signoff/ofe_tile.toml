@@ -8,8 +8,16 @@ design = "designs/ofe_tile.json"
 
 [files]
 synth = "build/ofe_tile/synth/ofe_tile.v"
-def   = "build/ofe_tile/7_eco.def"
+def   = "build/ofe_tile/8_fill.def"
 gds   = "build/ofe_tile/ofe_tile.gds"
+
+# ==============================================================
+# Decks
+# ==============================================================
+
+# The kit's density rules, on the GDS with its metal and Activ fill
+[decks]
+density = true
 
 # ==============================================================
 # Macros

@@ -8,8 +8,16 @@ design = "designs/yacuiba_ofe.json"
 
 [files]
 synth = "build/yacuiba_ofe/synth/yacuiba_ofe.v"
-def   = "build/yacuiba_ofe/7_eco.def"
+def   = "build/yacuiba_ofe/8_fill.def"
 gds   = "build/yacuiba_ofe/yacuiba_ofe.gds"
+
+# ==============================================================
+# Decks
+# ==============================================================
+
+# The kit's density rules, on the GDS with its metal and Activ fill
+[decks]
+density = true
 
 # ==============================================================
 # Macros and hardened tiles

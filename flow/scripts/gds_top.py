@@ -59,9 +59,12 @@ if top is None:
     sys.exit(f"{arguments.def_file} has no cell {arguments.top}")
 
 # The LEF abstracts give way to the real layouts; the vias stay
+# The DEF's fill is read into a cell of its own, which is drawn into the top
+# cell itself, where sign-off looks for fill
+fill_cell = f"{arguments.top}_DEF_FILL"
 masters = []
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA") and cell.name != fill_cell:
         cell.clear()
         masters.append(cell.name)
 
@@ -100,6 +103,12 @@ for index in layout.layer_indexes():
 # Output
 # ============================================================================
 
+fills = 0
+for instance in list(top.each_inst()):
+    if instance.cell.name == fill_cell:
+        fills += sum(instance.cell.shapes(index).size() for index in layout.layer_indexes())
+        instance.flatten()
+
 output = db.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(arguments.top)
@@ -110,4 +119,4 @@ if empty:
     sys.exit(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
 
 output.write(arguments.output)
-print(f"Cells {output.cells()}  pin shapes drawn {copied}  written {arguments.output}")
+print(f"Cells {output.cells()}  pin shapes drawn {copied}  fill shapes {fills}  written {arguments.output}")

@@ -69,7 +69,9 @@ set rail_width            0.44
 # Metal5 straps lie between the rails, which they would otherwise cover
 set metal5_strap          {width 1.60 pitch 37.80 offset 9.45}
 set topmetal1_strap       {width 2.20 pitch 75.60 offset 13.60}
-set topmetal2_strap       {width 5.00 pitch 60.00 offset 20.00}
+# TopMetal2 straps run in the lanes that the tiles keep free of fill (tile
+# fill settings), which the offset of 27 um puts over tiles of both rows
+set topmetal2_strap       {width 5.00 pitch 60.00 offset 27.00}
 set channel_strap         {width 4.00 spacing 2.50 edge_spacing 6.00}
 set macro_metal5_strap    {width 2.20 pitch 15.12 offset 3.00}
 set macro_grid_halo       {0 0 0 0}
@@ -129,7 +131,7 @@ set hold_margin             0.20
 # Routing
 # ----------------------------------------------------------------------------
 
-set layer_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment      {Metal2 0.60 Metal3 0.40 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        20
 set slew_margin           40

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# fill_rules.py
+# Fill rules derived from the kit's rule values
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--router-rules", required=True)
+parser.add_argument("--activ-rules", required=True)
+arguments = parser.parse_args()
+
+# The kit's decks read their default values and let the technology's own
+# file override them; the fill follows the same values.
+klayout = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
+default = os.path.join(klayout, "tech", "drc", "rule_decks", "sg13g2_tech_default.json")
+technology = os.path.join(klayout, "python", "sg13g2_pycell_lib", "sg13g2_tech_mod.json")
+rules = json.load(open(default))["drc_rules"]
+rules.update(json.load(open(technology))["drc_rules"])
+
+
+def rule(name):
+    value = rules.get(name)
+    if not isinstance(value, (int, float)):
+        sys.exit(f"the kit gives no number for {name}: {value!r}")
+    return float(value)
+
+
+# ============================================================================
+# Metal fill
+# ============================================================================
+
+# Sizes run from the kit's largest filler width down to its fill width. The
+# kit's minimum space between fills is MFil.b; Metal4 and Metal5 take the
+# kit generator's wider pitch, since at the minimum Metal5 passed its 60%
+# ceiling on the tile. Wires keep 1.0 um to fill on Metal2 to Metal5, over
+# twice the rule's minimum, to hold coupling down; Metal1, which carries cell
+# pins and rails, keeps the minimum.
+metal_largest = rule("MFil_a2")
+metal_smallest = rule("MFil_a1")
+wire_space = 1.0
+metal_sizes = [metal_largest, (metal_largest + metal_smallest) / 2, metal_smallest]
+metal_choices = {
+    #  layer        number  space to fill        space to other metal
+    "Metal1":      (8,      rule("MFil_b"),      rule("MFil_c")),
+    "Metal2":      (10,     rule("MFil_b"),      wire_space),
+    "Metal3":      (30,     rule("MFil_b"),      wire_space),
+    "Metal4":      (50,     rule("MFil_space"),  wire_space),
+    "Metal5":      (67,     rule("MFil_space"),  wire_space),
+}
+
+# TopMetal fill is as wide as the kit allows across, three times that along
+# x, and keeps the filler space to any other TopMetal shape
+top_choices = {
+    "TopMetal1":   (126,    "TM1Fil"),
+    "TopMetal2":   (134,    "TM2Fil"),
+}
+
+layers = {}
+for name, (number, to_fill, to_metal) in metal_choices.items():
+    if to_fill < rule("MFil_b") or to_metal < rule("MFil_c") or metal_largest > rule("MFil_a2"):
+        sys.exit(f"{name}: fill choice below the kit's rules")
+    layers[name] = {"layer": number, "datatype": 0, "name": name, "space_to_outline": 0,
+                    "non-opc": {"datatype": 22, "width": metal_sizes, "height": metal_sizes,
+                                "space_to_fill": to_fill, "space_to_non_fill": to_metal}}
+
+for name, (number, prefix) in top_choices.items():
+    largest, smallest = rule(f"{prefix}_a1"), rule(f"{prefix}_a")
+    layers[name] = {"layer": number, "datatype": 0, "name": name, "space_to_outline": 0,
+                    "non-opc": {"datatype": 22, "width": [3 * largest, smallest], "height": [largest, smallest],
+                                "space_to_fill": rule(f"{prefix}_b"), "space_to_non_fill": rule(f"{prefix}_c")}}
+
+os.makedirs(os.path.dirname(os.path.abspath(arguments.router_rules)), exist_ok=True)
+# The whole set, and the same split at TopMetal2 for a level that fills that
+# layer only between lanes kept for the level above
+header = {"generated_by": "flow/fill_rules.py from the kit's rule values"}
+folder = os.path.dirname(os.path.abspath(arguments.router_rules))
+for path, chosen in [(arguments.router_rules, layers),
+                     (os.path.join(folder, "rules_below_topmetal2.json"),
+                      {name: layer for name, layer in layers.items() if name != "TopMetal2"}),
+                     (os.path.join(folder, "rules_topmetal2.json"), {"TopMetal2": layers["TopMetal2"]})]:
+    with open(path, "w") as file:
+        json.dump(header | {"layers": chosen}, file, indent=1)
+
+# ============================================================================
+# Activ fill
+# ============================================================================
+
+# Activ fill sizes run from the kit's largest filler width down to its
+# smallest, spaced a little above the kit's minimum filler space
+activ = {
+    "generated_by": "flow/fill_rules.py from the kit's rule values",
+    "sizes": [rule("AFil_a"), rule("AFil_size_x"), rule("AFil_a1")],
+    "space_to_fill": rule("AFil_b") + 0.18,
+    "space_to_activ": rule("AFil_c1"),
+    "space_to_poly_and_contact": rule("AFil_c"),
+    "space_to_wells": rule("AFil_d"),
+    "space_to_trans": rule("AFil_e"),
+    "global_minimum": rule("AFil_g"),
+}
+with open(arguments.activ_rules, "w") as file:
+    json.dump(activ, file, indent=1)
+
+print(f"fill rules written: {arguments.router_rules} ({len(layers)} layers), {arguments.activ_rules}")
