@@ -52,8 +52,9 @@ metal_choices = {
     "Metal5":      (67,     rule("MFil_space"),  wire_space),
 }
 
-# TopMetal fill is as wide as the kit allows across, three times that along
-# x, and keeps the filler space to any other TopMetal shape
+# TopMetal fill is as wide as the kit allows, in both directions (the kit's
+# rule reads the larger side), and keeps the filler space to any other
+# TopMetal shape
 top_choices = {
     "TopMetal1":   (126,    "TM1Fil"),
     "TopMetal2":   (134,    "TM2Fil"),
@@ -70,7 +71,7 @@ for name, (number, to_fill, to_metal) in metal_choices.items():
 for name, (number, prefix) in top_choices.items():
     largest, smallest = rule(f"{prefix}_a1"), rule(f"{prefix}_a")
     layers[name] = {"layer": number, "datatype": 0, "name": name, "space_to_outline": 0,
-                    "non-opc": {"datatype": 22, "width": [3 * largest, smallest], "height": [largest, smallest],
+                    "non-opc": {"datatype": 22, "width": [largest, smallest], "height": [largest, smallest],
                                 "space_to_fill": rule(f"{prefix}_b"), "space_to_non_fill": rule(f"{prefix}_c")}}
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.router_rules)), exist_ok=True)

@@ -346,3 +346,16 @@ fill-timing: flow/fill_timing.tcl $(BUILD)/ofe_tile/$(FINAL_STAGE).odb $(BUILD)/
 	exit $$failed
 
 .PHONY: fill-timing
+
+# ============================================================================
+# Density
+# ============================================================================
+
+# Each layer's density over the whole level and its lowest and highest
+# window, in the GDS that sign-off reads
+density-report: flow/density_report.py $(TILE_GDS) $(TOP_GDS)
+	@mkdir -p $(BUILD)/density
+	$(PYTHON) flow/density_report.py --gds $(TILE_GDS) --top ofe_tile | tee $(BUILD)/density/ofe_tile.txt
+	$(PYTHON) flow/density_report.py --gds $(TOP_GDS) --top yacuiba_ofe | tee $(BUILD)/density/yacuiba_ofe.txt
+
+.PHONY: density-report

@@ -24,6 +24,7 @@ set fill_clock_space    2.00
 # The top's TopMetal2 straps cross every tile, in either orientation, with
 # their centres 29.82 um above a multiple of 30 um in tile coordinates: each
 # lane holds a 5 um strap and 3 um of the kit's filler space on each side,
-# with 0.5 um to spare. The tile fills TopMetal2 only between the lanes, and
+# with 0.2 um to spare, which leaves strips of 18.6 um for a 10 um and a 5 um
+# row of fill. The tile fills TopMetal2 only between the lanes, and
 # its abstract marks that fill as an obstruction.
-set topmetal2_lanes     {pitch 30.0 centre 29.82 width 12.0 least_strip 5.0}
+set topmetal2_lanes     {pitch 30.0 centre 29.82 width 11.4 least_strip 5.0}
