@@ -36,51 +36,51 @@ fast        1.32 V    -40 C          -55 C              ``fast_1p32V_m40C``
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``
 and lists them with their checksums in ``build/handoff/SHA256SUMS``. The
-following table gives each view with the make target that builds it. The GDS
-comes from each level's final routed database, which is that of its ECO
-stage. On the layouts of run 017 that stage added 26 cells to the tile and
-resized 48 to repair its setup, and at the top it added 3 buffers and
-resized 2 cells to repair one slew and one fanout violation. The LEF and
-Liberty views are written from the same database after an extraction with
-the kit's nominal rules, one corner at a time. The netlists and parasitics
-are those of the level's last whole sign-off run. The constraints are the
-level's two modes, which ``make handoff`` writes with the tile's budget file
-set in. Each of them therefore needs only the sign-off command's own file
-``/opt/signoff/sdc.tcl``, which it sources and which gives the procedures
-that count a port budget from the mean clock arrival. ``make views-check``
-reads each LEF and Liberty view back and times it against the routed layout
-of the same corner.
+GDS comes from each level's final database, that of its fill stage, with the
+Activ fill drawn in. The netlists and parasitics are those of the level's
+last whole sign-off run. Each corner's Liberty view is characterised on that
+run's parasitics of the same corner, which are its SPEF view, and its
+library comment holds the SPEF's sha256. ``make views-check`` fails when the
+record and the SPEF view differ, reads each LEF and Liberty view back, and
+times it against the routed layout of the same corner.
 
-The figures of this datasheet are those of run 017, which measured the
-closed layouts of both levels with whole sign-off runs and the project's
-own checks. The views are those of run 018, the release run of
-``make signoff`` from a clean checkout, which rebuilds the same layouts.
+The constraints come as one file for each mode and corner
+(``LEVEL_MODE_CORNER.sdc``), which sources nothing. Their port delays count
+from the clock edge and hold the routed level's clock arrival at that corner
+as numbers. ``make handoff-sdc-check`` times them on the hand-off views and
+the kit's libraries alone and compares with the last whole sign-off run. On
+the release-1.0 layouts paths into registers and macros matched within
+0.6 ps, and paths to outputs timed 0.065 to 0.232 ns lower, since a delay
+against the clock edge takes no credit for a shared clock path.
+
+The views of the following table are built by ``make handoff``. Those of
+the release 1.1 layouts (run 019) were not yet collected, and the column
+gives the run whose sign-off made the netlists and parasitics. The figures
+of the other sections are those of runs 017 and 019, as each names.
 
 =======================================  =======  ========  ===============================  ===========
 File under ``build/handoff/``            Level    Corner    Built by                         Run
 =======================================  =======  ========  ===============================  ===========
-``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 018
-``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 018
-``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 018
-``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 018
-``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 018
-``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 018
-``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 018
-``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 018
-``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 018
-``yacuiba_ofe/yacuiba_ofe_func.sdc``     top      all       ``make handoff``                 run 018
-``yacuiba_ofe/yacuiba_ofe_shift.sdc``    top      all       ``make handoff``                 run 018
-``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 018
-``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 018
-``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 018
-``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 018
-``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 018
-``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 018
-``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 018
-``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 018
-``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 018
-``ofe_tile/ofe_tile_func.sdc``           tile     all       ``make handoff``                 run 018
-``ofe_tile/ofe_tile_shift.sdc``          tile     all       ``make handoff``                 run 018
+``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 019
+``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 019
+``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 019
+``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 019
+``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 019
+``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 019
+``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 019
+``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 019
+``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 019
+``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 019
+``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 019
+``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 019
+``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 019
+``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 019
+``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 019
+``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 019
+``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 019
+``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 019
+``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 019
+``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 019
 =======================================  =======  ========  ===============================  ===========
 
 The top's GDS is complete. It holds the tiles' layouts, the kit's cell and
@@ -531,24 +531,43 @@ Kit's antenna deck, strict form          merged top GDS, tiles and       0 items
 9. Fill and density
 ===================
 
-The block carries the kit's filler cells in every free site of its rows, but
-no metal fill. Its layout was never checked against the density rules. The
-following table gives what the sign-off checks covered.
+Both levels carry their own fill, and both pass the kit's density rules in
+their sign-off runs. The fill stage (``8_fill``) follows the ECO stage. It
+puts a decap cell in place of each eight-site fill cell that no signal wire
+on Metal1 comes near, fills Metal1 to TopMetal2 with the router, and draws
+Activ fill into the streamed GDS. The fill rules are derived from the kit's
+rule values at run time. The fill keeps the following distances.
 
-=============================================  =====================================================
-Check                                          Coverage
-=============================================  =====================================================
-DRC, both levels                               the kit's deck without its density rules, clean
-                                               (run 017)
-LVS, both levels                               clean (run 017)
-SRAM macros in DRC and LVS                     black boxes, the kit's layouts not checked inside
-Tiles in the top's DRC and LVS                 black boxes, checked in the tile's own run
-Metal fill                                     not inserted at either level
-Density                                        not checked at either level
-=============================================  =====================================================
+=========================================  ==========================================================
+Keep-out                                   Distance
+=========================================  ==========================================================
+Signal wires, Metal2 to Metal5             1.0 um (Metal1 0.42 um, the kit's minimum)
+Clock wires, every metal                   2.0 um
+Signal pins, their metal and the next      1.5 um, so that the level above reaches each pin
+Supply straps and pins                     the kit's filler space, 3 um on TopMetal1 and TopMetal2
+Tile edge                                  0.5 um inside the tile, and the top keeps 0.5 um outside
+TopMetal2 over a tile                      lanes of 11.4 um at a 30 um pitch for the top's straps
+=========================================  ==========================================================
 
-The SoC's fill and density check must therefore cover the block's area. Fill
-over the block is not in its parasitics.
+The tile fills TopMetal2 only in strips between the lanes. Its LEF names
+the strips in comments ahead of the macro rather than as obstructions,
+since pdngen keeps a block's whole area free of a layer that the block
+obstructs. The top's TopMetal2 straps, at a 27 um offset and 30 um apart,
+run in the lanes over all four tiles, and the DRC of the merged top GDS
+holds them 3 um from the fill. A level above this block may route nothing
+over it, as section 6 gives.
+
+The densities of the release 1.1 GDS files are those of run 019, in windows
+of 800 um stepped by 400 um as the kit's rules place them. The SRAM macros
+count with their own layouts in the density deck, which reads the whole GDS,
+while the other rules of the kit treat them as black boxes.
+
+The fill is not in the parasitic views, because the extraction does not read
+it. Run 019 extracted both levels with every fill shape taken as a grounded
+wire, which bounds the fill's effect: net capacitance rose 2.6% (tile) and
+2.9% (top), setup slack fell at most 0.003 ns (tile) and 0.015 ns (top,
+``func``), and hold slack at the fast corner moved +0.008 ns (tile) and
+-0.005 ns (top).
 
 10. Scan
 ========
@@ -598,14 +617,13 @@ cycle and the change of ``scan_en`` between shift and capture are not timed.
 
 The following items are open for the integration.
 
-* DRC ran without the density rules, and the block carries no metal fill.
-  The SoC's fill over the block changes its parasitics.
+* The fill is not in the parasitic views, and its effect is bounded by
+  run 019's extraction with grounded fill, not timed at sign-off. Flat timing
+  with the fill was not measured.
+* The tile's LEF names its TopMetal2 fill strips in comments, not as
+  obstructions (section 9).
 * The SRAM macros were checked as black boxes in DRC and LVS.
 * The top's hold cells take 9.4% of its cell area against the limit of 10%,
-  and flat hold at the fast corner keeps +0.046 ns (run 017). Both are met
-  with little room.
-* The Liberty views were extracted with the kit's nominal rules at every
-  corner, while the parasitic views scale capacitance by 1.12 at the slow
-  corner and 0.88 at the fast corner.
+  and flat hold at the fast corner is met with little room.
 * Some branches stay unreached by the bench: 6 of the block's 405, 2 of
   them in the tile (run 017). Run 010 lists them.

@@ -11,6 +11,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--router-rules", required=True)
 parser.add_argument("--activ-rules", required=True)
+parser.add_argument("--minimum-space", nargs="*", default=[],
+                    help="layers whose fill keeps only the kit's minimum space to wires")
 arguments = parser.parse_args()
 
 # The kit's decks read their default values and let the technology's own
@@ -62,6 +64,8 @@ top_choices = {
 
 layers = {}
 for name, (number, to_fill, to_metal) in metal_choices.items():
+    if name in arguments.minimum_space:
+        to_metal = rule("MFil_c")
     if to_fill < rule("MFil_b") or to_metal < rule("MFil_c") or metal_largest > rule("MFil_a2"):
         sys.exit(f"{name}: fill choice below the kit's rules")
     layers[name] = {"layer": number, "datatype": 0, "name": name, "space_to_outline": 0,

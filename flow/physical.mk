@@ -61,8 +61,10 @@ $(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb flow/s
 $(call layout_stage,$(1),7_eco,flow/scripts/eco.tcl,$(BUILD)/$(1)/6_route.odb flow/scripts/modes.tcl constraints/$(1)/shift.sdc)
 $(call layout_stage,$(1),8_fill,flow/scripts/fill.tcl,$(BUILD)/$(1)/7_eco.odb flow/$(1)/fill.tcl $(BUILD)/$(1)/fill/rules.json)
 
-$(BUILD)/$(1)/fill/rules.json: flow/fill_rules.py
-	$(PYTHON) flow/fill_rules.py --router-rules $$@ --activ-rules $(BUILD)/$(1)/fill/activ.json
+$(BUILD)/$(1)/fill/rules.json: flow/fill_rules.py $(STAMPS)/$(1)-fill-rules.sha256
+	$(PYTHON) flow/fill_rules.py --router-rules $$@ --activ-rules $(BUILD)/$(1)/fill/activ.json \
+	    --minimum-space $(FILL_MINIMUM_SPACE_$(1))
+$$(eval $$(call content_stamp,$(1)-fill-rules,flow/fill_rules.py,$(FILL_MINIMUM_SPACE_$(1))))
 
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
@@ -73,6 +75,10 @@ $(1)-fill: $(BUILD)/$(1)/8_fill.odb
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-fill
 endef
+
+# Layers whose fill keeps only the kit's minimum space to wires, by level
+FILL_MINIMUM_SPACE_ofe_tile    :=
+FILL_MINIMUM_SPACE_yacuiba_ofe :=
 
 TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
                     flow/ofe_tile/pin_order.txt

@@ -71,4 +71,5 @@ Run    Record                                      Decision
 016    ``016_strict_antenna.rst``                  strict antenna deck on the merged top GDS in make signoff
 017    ``017_release_signoff.rst``                 release bars; channel clock leaves moved into their fences
 018    ``018_release.rst``                         release 1.0: clean make signoff, SIGNOFF PASS at both levels
+019    ``019_fill_density.rst``                    fill stage and density rules; tile SIGNOFF PASS, top two density windows short
 =====  ==========================================  =====================================================
