@@ -143,7 +143,10 @@ with the spine along their north part. Fill at the kit's minimum space to
 wires on the spine's Metal2 and Metal3 raised them to 24.6% and 24.8%
 (measured on the streamed GDS, not signed off), so the tile's own Metal2 and
 Metal3 fill near its port edge must rise as well. That change redoes the
-tile's sign-off and is open.
+tile's sign-off and is open; ``signoff/pending`` lists both windows with
+their figures. The layout pictures in ``doc/images/`` were redrawn from the
+filled databases, and the check lines of both runs are in
+``runs/signoff_excerpts.rst``.
 
 The project's scripts passed on the same layouts: the floorplan checks of
 the routed levels, the routed clock check (tap spread 1 ps, insertion

@@ -90,3 +90,97 @@ Top::
     PASS  record       19 of 19 items passed, 0 s
     figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=7414 die_area_um2=7.7307e+06 core_area_um2=1.0382e+06 cell_area_um2=2.6537e+05 wire_length_um=1.3061e+06 power_mw=58.005 period_ns=8.51 setup_slack_ns=0.91297 hold_slack_ns=0.072583 timed_endpoints=11187 exceptions=12 excepted_endpoints=54 max_delays_ns=8.51 match_column_cycles=368
     SIGNOFF PASS yacuiba_ofe: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+==========================================
+Sign-off report excerpts, run 019
+==========================================
+
+The check lines and verdicts of the two whole runs with the release bars on
+the filled layouts of ``223aab0`` (run 019), tile first and then the top,
+copied from the logs as printed, with paths cut to the run folder.
+
+Tile::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 8 s
+    PASS  placement    3 of 3 items passed, 18 s
+    PASS  equiv        6 of 6 items passed, 24 s
+    PASS  crossings    2 of 2 items passed, 25 s
+    PASS  grid         7 of 7 items passed, 669 s
+    PASS  antenna      1 of 1 items passed, 680 s
+    PASS  macros       7 of 7 items passed, 697 s
+    PASS  parasitics   3 of 3 items passed, 700 s
+    PASS  electrical   19 of 19 items passed, 700 s
+    PASS  corners      12 of 12 items passed, 700 s
+    PASS  slack        36 of 36 items passed, 700 s
+    PASS  lvs          10 of 10 items passed, 770 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    PASS  clocks       10 of 10 items passed, 810 s
+    PASS  constrained  19 of 19 items passed, 810 s
+    PASS  exceptions   3 of 3 items passed, 810 s
+    PASS  sdc          20 of 20 items passed, 810 s
+    PASS  bench        15 of 15 items passed, 811 s
+    PASS  coverage     3 of 3 items passed, 1056 s
+    PASS  rtl          6 of 6 items passed, 1134 s
+    PASS  power        3 of 3 items passed, 1134 s
+    PASS  routing      6 of 6 items passed, 1164 s
+    PASS  drc          3 of 3 items passed, 1181 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  gatesim      24 of 24 items passed, 1182 s
+    PASS  ir           2 of 2 items passed, 1196 s
+    PASS  mutants      2 of 2 items passed, 1248 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  structure    7 of 7 items passed, 5 s
+    PASS  crossings    5 of 5 items passed, 14 s
+    PASS  equiv        6 of 6 items passed, 317 s
+    PASS  placement    3 of 3 items passed, 588 s
+    PASS  antenna      1 of 1 items passed, 593 s
+    PASS  rtl          6 of 6 items passed, 616 s
+    PASS  lvs          11 of 11 items passed, 677 s
+            note: black boxes, not checked inside: ofe_tile (passed in build/signoff-runs/ofe_tile.full/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    PASS  grid         7 of 7 items passed, 818 s
+    PASS  parasitics   3 of 3 items passed, 929 s
+    PASS  electrical   19 of 19 items passed, 929 s
+    PASS  slack        42 of 42 items passed, 929 s
+    PASS  corners      12 of 12 items passed, 929 s
+    PASS  routing      6 of 6 items passed, 985 s
+    PASS  power        5 of 5 items passed, 993 s
+    PASS  macros       11 of 11 items passed, 1009 s
+    PASS  clocks       22 of 22 items passed, 1012 s
+    PASS  constrained  19 of 19 items passed, 1012 s
+    PASS  exceptions   3 of 3 items passed, 1012 s
+    PASS  sdc          24 of 24 items passed, 1012 s
+    PASS  bench        17 of 17 items passed, 1012 s
+    PASS  coverage     3 of 3 items passed, 1020 s
+    PASS  gatesim      24 of 24 items passed, 1027 s
+    PASS  ir           2 of 2 items passed, 1105 s
+    FAIL  drc          3 of 5 items passed, 1308 s
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2000.00, 800.00) in yacuiba_ofe
+            fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2400.00, 1200.00) in yacuiba_ofe
+            note: black boxes, not checked inside: ofe_tile (passed in build/signoff-runs/ofe_tile.full/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1348 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL yacuiba_ofe (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
