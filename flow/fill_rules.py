@@ -40,7 +40,8 @@ def rule(name):
 # kit generator's wider pitch, since at the minimum Metal5 passed its 60%
 # ceiling on the tile. Wires keep 1.0 um to fill on Metal2 to Metal5, over
 # twice the rule's minimum, to hold coupling down; Metal1, which carries cell
-# pins and rails, keeps the minimum.
+# pins and rails, keeps the minimum, as do the layers that a level names
+# with --minimum-space where the wider space leaves windows too sparse.
 metal_largest = rule("MFil_a2")
 metal_smallest = rule("MFil_a1")
 wire_space = 1.0

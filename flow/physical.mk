@@ -76,9 +76,14 @@ $(1)-fill: $(BUILD)/$(1)/8_fill.odb
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-fill
 endef
 
-# Layers whose fill keeps only the kit's minimum space to wires, by level
-FILL_MINIMUM_SPACE_ofe_tile    :=
-FILL_MINIMUM_SPACE_yacuiba_ofe :=
+# Layers whose fill keeps only the kit's minimum space to wires, by level.
+# In the tile's logic, the Metal2 pads of the cells' pin vias and the short
+# Metal3 jogs leave few gaps of 4 um, so that fill 1 um off wires reached
+# only 12% there, and the top's 800 um windows over a tile's logic and the
+# spine fell under the kit's 25% on both layers. At the minimum space the
+# same area takes 19.5% of Metal2 fill and 20.6% of Metal3.
+FILL_MINIMUM_SPACE_ofe_tile    := Metal2 Metal3
+FILL_MINIMUM_SPACE_yacuiba_ofe := Metal2 Metal3
 
 TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
                     flow/ofe_tile/pin_order.txt
