@@ -280,13 +280,11 @@ foreach {first_line command} $commands {
     lappend kept $command
 }
 
-# Settings of variables that nothing reads any more go, and so does the
-# second of two blank lines that a dropped line leaves
-set body {}
+# Settings of variables that nothing reads any more go, and so do the
+# comment paragraphs that speak of them, which the numbers have replaced
+set dropped {}
+set settled {}
 foreach command $kept {
-    if {$command eq "" && [lindex $body end] eq ""} {
-        continue
-    }
     if {[regexp {^\s*set\s+(\w+)\s+[^\[]\S*\s*$} $command -> name]} {
         set used 0
         foreach other $kept {
@@ -295,8 +293,42 @@ foreach command $kept {
             }
         }
         if {!$used} {
+            lappend dropped $name
             continue
         }
+    }
+    lappend settled $command
+}
+
+# A paragraph is a run of comment lines other than banner rules and bare
+# comment marks, which stand between paragraphs
+proc comment_line {command} {
+    return [expr {[regexp {^\s*#} $command] && ![regexp {^\s*#( [-=]+)?\s*$} $command]}]
+}
+set body {}
+set paragraph {}
+foreach command [concat $settled [list ""]] {
+    if {[comment_line $command]} {
+        lappend paragraph $command
+        continue
+    }
+    set stale 0
+    foreach name $dropped {
+        if {[regexp "\\m$name\\M" [join $paragraph \n]]} {
+            set stale 1
+        }
+    }
+    if {!$stale} {
+        lappend body {*}$paragraph
+    }
+    set paragraph {}
+    # A bare mark after a dropped paragraph would stand alone
+    if {$stale && [regexp {^\s*#\s*$} $command]} {
+        continue
+    }
+    # The second of two blank lines that a dropped line leaves goes too
+    if {$command eq "" && [lindex $body end] eq ""} {
+        continue
     }
     lappend body $command
 }
