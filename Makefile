@@ -285,6 +285,6 @@ all: synth-tile synth-top sdc-tile sdc-top $(PHYSICAL_RESULTS) equivalence-tile
 
 clean:
 	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff \
-	    $(BUILD)/formal $(BUILD)/fill_timing $(BUILD)/handoff_sdc $(BUILD)/view_checks
+	    $(BUILD)/formal $(BUILD)/fill_timing $(BUILD)/handoff_sdc $(BUILD)/view_checks $(BUILD)/density
 
 .PHONY: all clean

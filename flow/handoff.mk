@@ -117,7 +117,6 @@ layout-checks:
 # views from its routed database, and the netlist and parasitics of the last
 # whole sign-off run, on which the timing views are characterised. Nothing
 # here is committed.
-HANDOFF_DIR := $(BUILD)/handoff
 
 # handoff_copy TARGET SOURCE
 define handoff_copy
@@ -298,10 +297,13 @@ signoff-run-top:
 	@mkdir -p $(SIGNOFF_RUNS)
 	$(SIGNOFF) run signoff/yacuiba_ofe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
+# The hand-off views and their checks follow the layout checks, since the
+# views and constraints come from the same runs.
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
-                 flat-timing fill-timing antenna-check antenna-check-fails
+                 flat-timing fill-timing flat-fill-timing density-report handoff views-check views-check-fails views-check-extraction-fails \
+                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails
 
 signoff:
 	@passed=0; failed=0; \
@@ -345,7 +347,44 @@ fill-timing: flow/fill_timing.tcl $(BUILD)/ofe_tile/$(FINAL_STAGE).odb $(BUILD)/
 	done; done; done; \
 	exit $$failed
 
-.PHONY: fill-timing
+# Flat timing of both levels on the same extractions, without the fill and
+# with it as ground, one session for each mode, corner and case. Each
+# level's parasitics of a mode and corner come from fill-timing's sessions,
+# which must have run; the summary gives the flat shifts.
+FLAT_FILL_DIR := $(FILL_TIMING_DIR)/flat
+
+flat-fill-timing: flow/flat_timing.tcl $(TILE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v
+	@mkdir -p $(FLAT_FILL_DIR)
+	@rm -f $(FLAT_FILL_DIR)/summary.txt
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    suffix=; for pair in $(HANDOFF_CORNERS); do [ $${pair%%:*} = $$corner ] && suffix=$${pair#*:}; done; \
+	    [ -n "$$suffix" ] || { echo "flat fill timing: no sign-off corner for $$corner"; exit 1; }; \
+	    for fill in 0 1; do \
+	        case_dir=$(FLAT_FILL_DIR)/$${mode}_$${corner}_$$fill; name=$${mode}_$${corner}_$$fill; \
+	        for level in ofe_tile yacuiba_ofe; do \
+	            spef=$(FILL_TIMING_DIR)/$${level}_$${mode}_$${corner}_$$fill.spef; \
+	            [ -s $$spef ] || { echo "flat fill timing: $$spef is missing, run make fill-timing"; exit 1; }; \
+	            mkdir -p $$case_dir/$$level; cp $$spef $$case_dir/$$level/$$suffix.spef; \
+	        done; \
+	        LEVEL=yacuiba_ofe TILE_VIEWS=$(TILE_VIEW_DIR) FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v \
+	            FLAT_TILE_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$$case_dir/yacuiba_ofe \
+	            FLAT_TILE_PARASITICS=$$case_dir/ofe_tile FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	            FLAT_REPORT=$(FLAT_FILL_DIR)/$$name.rpt $(PNR) -log $(FLAT_FILL_DIR)/$$name.log flow/flat_timing.tcl > /dev/null \
+	            || { echo "flat fill timing FAILED  $$name, see $(FLAT_FILL_DIR)/$$name.log"; failed=1; }; \
+	        grep -q '^Flat timing passed' $(FLAT_FILL_DIR)/$$name.rpt 2>/dev/null || failed=1; \
+	    done; \
+	    paste $(FLAT_FILL_DIR)/$${mode}_$${corner}_0.rpt $(FLAT_FILL_DIR)/$${mode}_$${corner}_1.rpt \
+	        | awk -v name="flat $$mode $$corner" '$$1 == "setup" || $$1 == "hold" { \
+	            printf "%-28s %-5s without %8.3f  with %8.3f  shift %+7.3f ns\n", name, $$1, $$2, $$6, $$6 - $$2 }' \
+	        | tee -a $(FLAT_FILL_DIR)/summary.txt; \
+	done; \
+	[ $$(grep -c . $(FLAT_FILL_DIR)/summary.txt) -eq $$(( 2 * $(words $(FLAT_SESSIONS)) )) ] \
+	    || { echo "flat fill timing: the summary lacks lines"; failed=1; }; \
+	exit $$failed
+
+.PHONY: fill-timing flat-fill-timing
 
 # ============================================================================
 # Density

@@ -17,6 +17,9 @@ TILE_SIGNOFF_OUT ?= $(SIGNOFF_RUNS)/ofe_tile.full
 TOP_SIGNOFF_OUT  ?= $(SIGNOFF_RUNS)/yacuiba_ofe.full
 HANDOFF_CORNERS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
+# The hand-off folder, whose views the view checks read back
+HANDOFF_DIR      := $(BUILD)/handoff
+
 # The last stage of both levels, which sign-off reads
 FINAL_STAGE   := 8_fill
 
