@@ -541,7 +541,8 @@ rule values at run time. The fill keeps the following distances.
 =========================================  ==========================================================
 Keep-out                                   Distance
 =========================================  ==========================================================
-Signal wires, Metal2 to Metal5             1.0 um (Metal1 0.42 um, the kit's minimum)
+Signal wires, Metal1 to Metal3             0.42 um, the kit's minimum
+Signal wires, Metal4 and Metal5            1.0 um
 Clock wires, every metal                   2.0 um
 Signal pins, their metal and the next      1.5 um, so that the level above reaches each pin
 Supply straps and pins                     the kit's filler space, 3 um on TopMetal1 and TopMetal2
@@ -557,17 +558,24 @@ run in the lanes over all four tiles, and the DRC of the merged top GDS
 holds them 3 um from the fill. A level above this block may route nothing
 over it, as section 6 gives.
 
-The densities of the release 1.1 GDS files are those of run 019, in windows
-of 800 um stepped by 400 um as the kit's rules place them. The SRAM macros
+The densities of the release 1.1 GDS files are those of run 020, in windows
+of 800 um stepped by 400 um as the kit's rules place them. Metal2 and Metal3
+fill keep only the kit's minimum space to wires, since at 1.0 um the logic
+of a tile took too little fill and the top's windows over tile 3's logic
+and the spine fell under 25%. The lowest windows of the top now read 27.2%
+(Metal2), 27.0% (Metal3) and 25.5% (Metal5), against the kit's 25%; a level
+above that adds no metal over the block keeps them. The SRAM macros
 count with their own layouts in the density deck, which reads the whole GDS,
 while the other rules of the kit treat them as black boxes.
 
 The fill is not in the parasitic views, because the extraction does not read
-it. Run 019 extracted both levels with every fill shape taken as a grounded
-wire, which bounds the fill's effect: net capacitance rose 2.6% (tile) and
-2.9% (top), setup slack fell at most 0.003 ns (tile) and 0.015 ns (top,
-``func``), and hold slack at the fast corner moved +0.008 ns (tile) and
--0.005 ns (top).
+it. Run 020 extracted both levels with every fill shape taken as a grounded
+wire, which bounds the fill's effect: net capacitance rose 3.2% (tile) and
+3.4% (top), setup slack fell at most 0.006 ns (tile) and 0.016 ns (top,
+``func``; 0.056 ns in ``shift``), and hold slack moved at most +0.010 ns
+(tile) and -0.007 ns (top). Timed flat on the same extractions, both levels
+together lost at most 0.036 ns of setup in ``func`` and 0.004 ns of hold at
+the fast corner.
 
 10. Scan
 ========
@@ -618,8 +626,8 @@ cycle and the change of ``scan_en`` between shift and capture are not timed.
 The following items are open for the integration.
 
 * The fill is not in the parasitic views, and its effect is bounded by
-  run 019's extraction with grounded fill, not timed at sign-off. Flat timing
-  with the fill was not measured.
+  run 020's extraction with grounded fill, at each level and flat, not timed
+  at sign-off.
 * The tile's LEF names its TopMetal2 fill strips in comments, not as
   obstructions (section 9).
 * The SRAM macros were checked as black boxes in DRC and LVS.

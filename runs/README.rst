@@ -46,6 +46,10 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 017  ``92bfb36``         top           sign-off       +0.91     0         +0.07     0         0    265,374
 017  ``92bfb36``         both          flat timing    +0.73     0         +0.05     -         -    -
 018  ``64c2b65``         both          sign-off       +0.21     0         +0.11     0         0    344,319 (tile)
+019  ``223aab0``         ``ofe_tile``  sign-off       +0.21     0         +0.11     0         0    344,319 (C=4)
+019  ``223aab0``         top           sign-off       +0.91     0         +0.08     0         2    266,100
+020  ``72e9c88``         ``ofe_tile``  sign-off       +0.21     0         +0.11     0         0    344,319 (C=4)
+020  ``72e9c88``         top           sign-off       +0.91     0         +0.08     0         0    266,100
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -72,4 +76,5 @@ Run    Record                                      Decision
 017    ``017_release_signoff.rst``                 release bars; channel clock leaves moved into their fences
 018    ``018_release.rst``                         release 1.0: clean make signoff, SIGNOFF PASS at both levels
 019    ``019_fill_density.rst``                    fill stage and density rules; tile SIGNOFF PASS, top two density windows short
+020    ``020_minimum_space_fill.rst``              Metal2 and Metal3 fill at the minimum space; density clean at both levels
 =====  ==========================================  =====================================================
