@@ -49,38 +49,39 @@ The constraints come as one file for each mode and corner
 from the clock edge and hold the routed level's clock arrival at that corner
 as numbers. ``make handoff-sdc-check`` times them on the hand-off views and
 the kit's libraries alone and compares with the last whole sign-off run. On
-the release-1.0 layouts paths into registers and macros matched within
-0.6 ps, and paths to outputs timed 0.065 to 0.232 ns lower, since a delay
-against the clock edge takes no credit for a shared clock path.
+the release 1.1 layouts (run 021) paths into registers and macros matched
+within 0.6 ps, and paths to outputs timed 0.065 to 0.243 ns lower, since a
+delay against the clock edge takes no credit for a shared clock path.
 
-The views of the following table are built by ``make handoff``. Those of
-the release 1.1 layouts (run 019) were not yet collected, and the column
+The views of the following table are built by ``make handoff``, which run
+021 ran on the release 1.1 layouts in its clean ``make signoff``; the column
 gives the run whose sign-off made the netlists and parasitics. The figures
-of the other sections are those of runs 017 and 019, as each names.
+of the other sections are those of runs 017, 019, 020 and 021, as each
+names.
 
 =======================================  =======  ========  ===============================  ===========
 File under ``build/handoff/``            Level    Corner    Built by                         Run
 =======================================  =======  ========  ===============================  ===========
-``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 019
-``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 019
-``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 019
-``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 019
-``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 019
-``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 019
-``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 019
-``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 019
-``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 019
-``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 019
-``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 019
-``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 019
-``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 019
-``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 019
-``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 019
-``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 019
-``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 019
-``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 019
-``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 019
-``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 019
+``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 021
+``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 021
+``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 021
+``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 021
+``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 021
+``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 021
+``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 021
+``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 021
+``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 021
+``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 021
+``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 021
+``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 021
+``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 021
+``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 021
+``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 021
+``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 021
+``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 021
+``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 021
+``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 021
+``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 021
 =======================================  =======  ========  ===============================  ===========
 
 The top's GDS is complete. It holds the tiles' layouts, the kit's cell and

@@ -50,6 +50,7 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 019  ``223aab0``         top           sign-off       +0.91     0         +0.08     0         2    266,100
 020  ``72e9c88``         ``ofe_tile``  sign-off       +0.21     0         +0.11     0         0    344,319 (C=4)
 020  ``72e9c88``         top           sign-off       +0.91     0         +0.08     0         0    266,100
+021  ``bf53322``         both          sign-off       +0.21     0         +0.11     0         0    344,319 (tile)
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -77,4 +78,5 @@ Run    Record                                      Decision
 018    ``018_release.rst``                         release 1.0: clean make signoff, SIGNOFF PASS at both levels
 019    ``019_fill_density.rst``                    fill stage and density rules; tile SIGNOFF PASS, top two density windows short
 020    ``020_minimum_space_fill.rst``              Metal2 and Metal3 fill at the minimum space; density clean at both levels
+021    ``021_release.rst``                         release 1.1: clean make signoff, SIGNOFF PASS at both levels
 =====  ==========================================  =====================================================

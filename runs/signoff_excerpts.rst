@@ -4,6 +4,93 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================
+Sign-off report excerpts, run 021
+==========================================
+
+The check lines, figures and verdicts of the two whole sign-off runs that
+``make signoff`` made with the release bars in a clean clone of ``bf53322``
+beside the lock folder (run 021, release 1.1), tile first and then the top,
+copied from the logs as printed.
+
+Tile::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 10 s
+    PASS  crossings    2 of 2 items passed, 21 s
+    PASS  equiv        6 of 6 items passed, 31 s
+    PASS  antenna      1 of 1 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 47 s
+    PASS  macros       7 of 7 items passed, 519 s
+    PASS  routing      6 of 6 items passed, 646 s
+    PASS  lvs          10 of 10 items passed, 662 s
+    PASS  placement    3 of 3 items passed, 694 s
+    PASS  rtl          6 of 6 items passed, 787 s
+    PASS  bench        15 of 15 items passed, 794 s
+    PASS  power        3 of 3 items passed, 797 s
+    PASS  parasitics   3 of 3 items passed, 812 s
+    PASS  corners      12 of 12 items passed, 812 s
+    PASS  electrical   19 of 19 items passed, 812 s
+    PASS  slack        36 of 36 items passed, 812 s
+    PASS  coverage     3 of 3 items passed, 847 s
+    PASS  constrained  19 of 19 items passed, 859 s
+    PASS  exceptions   3 of 3 items passed, 859 s
+    PASS  clocks       10 of 10 items passed, 859 s
+    PASS  sdc          20 of 20 items passed, 859 s
+    PASS  ir           2 of 2 items passed, 894 s
+    PASS  gatesim      24 of 24 items passed, 914 s
+    PASS  drc          3 of 3 items passed, 1076 s
+    PASS  mutants      2 of 2 items passed, 1112 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=16327 die_area_um2=1.5487e+06 core_area_um2=1.5275e+06 cell_area_um2=3.4432e+05 wire_length_um=1.1103e+06 power_mw=12.215 period_ns=8.51 setup_slack_ns=0.20943 hold_slack_ns=0.1138 timed_endpoints=12950 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 9 s
+    PASS  crossings    5 of 5 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 371 s
+    PASS  placement    3 of 3 items passed, 372 s
+    PASS  equiv        6 of 6 items passed, 376 s
+    PASS  grid         7 of 7 items passed, 387 s
+    PASS  bench        17 of 17 items passed, 470 s
+    PASS  parasitics   3 of 3 items passed, 485 s
+    PASS  electrical   19 of 19 items passed, 485 s
+    PASS  slack        42 of 42 items passed, 485 s
+    PASS  corners      12 of 12 items passed, 485 s
+    PASS  lvs          11 of 11 items passed, 577 s
+    PASS  rtl          6 of 6 items passed, 886 s
+    PASS  power        5 of 5 items passed, 891 s
+    PASS  clocks       22 of 22 items passed, 896 s
+    PASS  constrained  19 of 19 items passed, 896 s
+    PASS  exceptions   3 of 3 items passed, 896 s
+    PASS  sdc          24 of 24 items passed, 896 s
+    PASS  coverage     3 of 3 items passed, 900 s
+    PASS  macros       11 of 11 items passed, 910 s
+    PASS  gatesim      24 of 24 items passed, 927 s
+    PASS  routing      6 of 6 items passed, 995 s
+    PASS  ir           2 of 2 items passed, 1033 s
+    PASS  mutants      2 of 2 items passed, 1140 s
+    PASS  drc          3 of 3 items passed, 1255 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=7414 die_area_um2=7.7307e+06 core_area_um2=1.0382e+06 cell_area_um2=2.661e+05 wire_length_um=1.3025e+06 power_mw=58.423 period_ns=8.51 setup_slack_ns=0.91387 hold_slack_ns=0.083028 timed_endpoints=11187 exceptions=12 excepted_endpoints=54 max_delays_ns=8.51 match_column_cycles=368
+    SIGNOFF PASS yacuiba_ofe: 31 passed; not applicable: frozen, rebuilt, faults
+
+==========================================
 Sign-off report excerpts, run 018
 ==========================================
 
