@@ -74,6 +74,11 @@ TOP_NETLIST  := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v
 # all of them.
 TILE_KEPT_MODULES := tile_slice_channel
 
+# The revision ties are built as a unit of their own, so that they stay
+# under one instance path for the layout and a metal revision, and the read
+# logic meets their bits only at the unit's port.
+TOP_KEPT_MODULES := ofe_revision
+
 # synthesis LEVEL FILES MACROS BLACKBOXES KEPT_MODULES: environment of one synthesis run
 synthesis = SYNTH_TOP=$(1) SYNTH_OUTPUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(2)" \
             SYNTH_MACROS="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_KEPT_MODULES="$(5)" SYNTH_PARAMETERS="" \
@@ -82,7 +87,7 @@ synthesis = SYNTH_TOP=$(1) SYNTH_OUTPUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(2)" \
 $(eval $(call content_stamp,synth-tile,$(TILE_FILES) $(SYNTH_SCRIPT) constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc,\
     $(SYNTH_VERSION) $(TILE_MACROS) $(TILE_KEPT_MODULES)))
 $(eval $(call content_stamp,synth-top,$(TOP_SYNTH_FILES) $(SYNTH_SCRIPT) constraints/yacuiba_ofe/func.sdc,\
-    $(SYNTH_VERSION) $(TOP_MACROS) ofe_tile))
+    $(SYNTH_VERSION) $(TOP_MACROS) ofe_tile $(TOP_KEPT_MODULES)))
 
 # A constraint that names nothing stops the run.
 define run_synthesis
@@ -96,7 +101,7 @@ $(TILE_NETLIST): $(STAMPS)/synth-tile.sha256
 	$(call run_synthesis,ofe_tile,$(TILE_FILES),$(TILE_MACROS),,$(TILE_KEPT_MODULES))
 
 $(TOP_NETLIST): $(STAMPS)/synth-top.sha256
-	$(call run_synthesis,yacuiba_ofe,$(TOP_SYNTH_FILES),$(TOP_MACROS),ofe_tile)
+	$(call run_synthesis,yacuiba_ofe,$(TOP_SYNTH_FILES),$(TOP_MACROS),ofe_tile,$(TOP_KEPT_MODULES))
 
 synth-tile: $(TILE_NETLIST)
 synth-top: $(TOP_NETLIST)

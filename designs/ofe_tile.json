@@ -17,6 +17,7 @@
     "files": [
       "rtl/common/ofe_fifo_ram.sv",
       "rtl/common/ofe_*sync.sv",
+      "rtl/common/ofe_revision.sv",
       "rtl/top/*.sv",
       "tb/yacuiba_ofe_tb.sv"
     ],

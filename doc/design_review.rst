@@ -96,8 +96,8 @@ SR-5   medium    An event for two tiles is written by the idle   A due rotation 
 
 A reading of the signed-off layouts, their checks and their records as a
 block owner's hand-off review found seven misses that no run reported as
-failing. The following table gives each case, its fix and the run that
-covers it.
+failing. HR-8 came later from the integration datasheet. The following table
+gives each case, its fix and the run or test that covers it.
 
 =====  ========  ==============================================  ==============================================  ==================================
 ID     Severity  Failing case                                    Fix                                             Covered by
@@ -125,4 +125,8 @@ HR-6   low       Pending rows said that the cell limits          The rows are re
 HR-7   high      No run held the release bars, and nothing       ``signoff run --release`` on both levels and    runs 017 and 018
                  followed detailed routing to repair a late      the project's scripts; an ECO stage after
                  miss                                            detailed routing                                run 015
+HR-8   medium    Software could not read which release of the    Read-only ``ID`` at 0x4C with the block code,   bench ``test=axil``: ``ID`` read
+                 block it runs on, so the integration            the base-layer release and a metal revision     and write checks
+                 datasheet could not name a revision             from tie pairs that a Metal1 and Metal2 change
+                                                                 can rejoin
 =====  ========  ==============================================  ==============================================  ==================================

@@ -117,6 +117,8 @@ Offset   Register               Type  Fields                                  Re
 0x44     ``TILE_MATCHES_01``    R     [10:0] tile 0, [26:16] tile 1,          0
                                       matches of the last slice
 0x48     ``TILE_MATCHES_23``    R     [10:0] tile 2, [26:16] tile 3           0
+0x4C     ``ID``                 R     [7:0] METAL, [15:8] MAJOR,              0x0FE0_1200
+                                      [31:16] BLOCK                           (release 1.2)
 =======  =====================  ====  ======================================  =================
 
 The counters at 0x24 to 0x38 are 32 bits wide and wrap. ``UNQUALIFIED_COUNT``
@@ -126,6 +128,11 @@ statistics words are in. ``MEAN_DISTANCE`` changes only after a slice with
 matches. The status registers read 0 while the core domain is in reset. The
 counters at 0x24 to 0x38 are cleared by ``CLEAR`` and by the core reset.
 Status is sampled at the ``axil_clk`` edge that takes the read address.
+
+``ID`` identifies the engine and its revision. BLOCK is the engine's fixed
+code, MAJOR the release of the base layers in two BCD digits, and METAL the
+metal revision, which is read from tie cells and can be changed by a revision
+of Metal1 and Metal2 alone. ``ID`` does not depend on any reset.
 
 3. Tile ports
 =============
@@ -178,6 +185,9 @@ Requests in the same cycle                                 Outcome
 =========================================================  ==========================================
 AXI4-Lite write and read of one register                   The read returns the value before the
                                                            write.
+AXI4-Lite write and read of ``ID``                         The write gets SLVERR and changes
+                                                           nothing. The read returns the ``ID``
+                                                           value with OKAY.
 AXI4-Lite write address without write data, or the         Nothing is taken until both are valid.
 reverse
 ``CLEAR`` and a counter increment in either of its two     The clear wins, and the counter reads 0

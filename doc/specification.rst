@@ -546,6 +546,27 @@ two ``core_clk`` cycles, and wins over an increment in either. The registers,
 their reset values and the outcome of every collision are given in the
 interface description.
 
+The last register, ``ID`` at 0x4C, is read-only and identifies the engine and
+its revision with the fields of the following table. A write to it returns
+SLVERR and changes nothing, as for every read-only register.
+
+=======  =======  ==========================================================
+Bits     Field    Meaning
+=======  =======  ==========================================================
+31:16    BLOCK    block code of the engine, 0x0FE0
+15:8     MAJOR    release of the base layers, two BCD digits (0x12 for 1.2)
+7:0      METAL    metal revision, 0 with the first metal layers of a release
+=======  =======  ==========================================================
+
+BLOCK and MAJOR are constants of the register block. METAL comes from the
+wrapper ``ofe_revision`` (instance ``u_axil_regs.u_revision``), which places
+one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each bit and joins the bit
+to one of them. Both ties of a bit are placed whatever its value, so a
+revision of Metal1 and Metal2 alone can join the bit to the other tie and
+change METAL without new base layers. Synthesis builds the wrapper as a unit
+of its own and keeps the tie that a bit does not use, so all 16 ties keep
+their instance names (``g_bit[i].u_high``, ``g_bit[i].u_low``) in the netlist.
+
 7. Floorplan
 ============
 
@@ -684,9 +705,9 @@ Every flip-flop is a scan flip-flop, and chains never mix clocks. Each tile has
 ``scan_out`` bits 15:0 carry tile t's chain k at bit 4 t + k. Bits 16 and 17
 are the top's ``core_clk`` chains, bit 18 its ``sensor_clk`` chain and bit 19
 its ``axil_clk`` chain. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
-with the test enable on ``scan_en``. SRAMs, clock gates and synchronizers are
-instantiated only through wrappers. The macros' BIST ports are tied off, and
-``A_DLY`` and ``B_DLY`` are tied to 1.
+with the test enable on ``scan_en``. SRAMs, clock gates, synchronizers and the
+revision ties are instantiated only through wrappers. The macros' BIST ports
+are tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 10. Verification
 ================

@@ -73,6 +73,12 @@ module top_axil_regs (
     localparam logic [5:0] MEAN_DISTANCE     = 6'h10;
     localparam logic [5:0] TILE_MATCHES_01   = 6'h11;
     localparam logic [5:0] TILE_MATCHES_23   = 6'h12;
+    localparam logic [5:0] ID                = 6'h13;
+
+    // ID fields, release 1.2
+    localparam logic [15:0] ID_BLOCK = 16'h0FE0;
+    localparam logic [7:0]  ID_MAJOR = 8'h12;
+    localparam logic [7:0]  ID_METAL = 8'h00;
 
     localparam logic [1:0] OKAY   = 2'd0;
     localparam logic [1:0] SLVERR = 2'd2;
@@ -117,9 +123,9 @@ module top_axil_regs (
     assign read_now    = s_axil_arready;
     assign write_index = s_axil_awaddr[7:2];
 
-    assign write_known   = write_index <= TILE_MATCHES_23 && write_index != RESERVED;
+    assign write_known   = write_index <= ID && write_index != RESERVED;
     assign write_allowed = write_index <= MATCH_LIMITS;
-    assign read_known    = read_index <= TILE_MATCHES_23 && read_index != RESERVED;
+    assign read_known    = read_index <= ID && read_index != RESERVED;
 
     assign s_axil_wready = s_axil_awready;
     assign s_axil_rresp  = read_error ? DECERR : OKAY;
@@ -245,6 +251,22 @@ module top_axil_regs (
     end
 
     // ------------------------------------------------------------------------
+    // Identification
+    // ------------------------------------------------------------------------
+
+    // The metal revision is read from tie cells, which a metal-only revision
+    // rewires, and ID_METAL must then be changed to match the layout. The
+    // keep gives the eight nets their names in the netlist.
+    (* keep *)
+    logic [7:0] metal_revision;
+
+    ofe_revision #(
+        .VALUE (ID_METAL)
+    ) u_revision (
+        .revision (metal_revision)
+    );
+
+    // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
 
@@ -273,6 +295,7 @@ module top_axil_regs (
             MEAN_DISTANCE:     read_word = {22'd0, mean_distance};
             TILE_MATCHES_01:   read_word = {5'd0, tile_matches[1], 5'd0, tile_matches[0]};
             TILE_MATCHES_23:   read_word = {5'd0, tile_matches[3], 5'd0, tile_matches[2]};
+            ID:                read_word = {ID_BLOCK, ID_MAJOR, metal_revision};
             default:           read_word = '0;
         endcase
     end
