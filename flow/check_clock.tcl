@@ -162,9 +162,11 @@ foreach corner {slow fast} side {max min} {
 # Hold cells
 # ----------------------------------------------------------------------------
 
-# Hold repair names its cells hold*; fill and diodes are not counted
-set cell_area 0.0
-set hold_area 0.0
+# Hold repair names its cells hold*; fill and diodes are not counted. The
+# share is given with the spare cells in the cell area and without them.
+set cell_area  0.0
+set hold_area  0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -174,10 +176,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     }
 }
-puts [format "Hold cells  %.0f of %.0f um2" $hold_area $cell_area]
-verdict "Hold cell area" [expr {100.0 * $hold_area / $cell_area}] $hold_area_limit %
+puts [format "Hold cells  %.0f of %.0f um2, spare cells %.0f um2" $hold_area $cell_area $spare_area]
+verdict "Hold cell area, spares counted" [expr {100.0 * $hold_area / $cell_area}] $hold_area_limit %
+verdict "Hold cell area, spares left out" [expr {100.0 * $hold_area / ($cell_area - $spare_area)}] $hold_area_limit %
 
 if {$failed} {
     puts "Clock check FAILED"

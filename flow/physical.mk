@@ -57,7 +57,8 @@ define level_stages
 $(call layout_stage,$(1),1_floorplan,flow/scripts/floorplan.tcl,$(2))
 $(call layout_stage,$(1),2_scan_swap,flow/scripts/scan_swap.tcl,$(BUILD)/$(1)/1_floorplan.odb)
 $(call layout_stage,$(1),3_pdn,flow/scripts/pdn.tcl,$(BUILD)/$(1)/2_scan_swap.odb)
-$(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb flow/scripts/scan_stitch.tcl)
+$(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb flow/scripts/scan_stitch.tcl \
+    flow/scripts/netlist.tcl flow/scripts/spares.tcl)
 
 $(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6))
 $(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb flow/scripts/block_diodes.tcl)
@@ -254,6 +255,52 @@ pictures: $(IMAGE_DIR)/ofe_tile_placed.png $(IMAGE_DIR)/yacuiba_ofe_placed.png \
           $(IMAGE_DIR)/ofe_tile_routed.png $(IMAGE_DIR)/yacuiba_ofe_routed.png
 
 .PHONY: pictures
+
+# Spare-cell maps, the spare flops in one colour and the gates in another
+define spare_picture
+$(IMAGE_DIR)/$(1)_spares.png: $(BUILD)/$(1)/$(FINAL_STAGE).def flow/scripts/picture_spares.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(FINAL_STAGE).def PICTURE_FILE=$$@ PICTURE_LEFS="$(2)" \
+	    $(PICTURE_WINDOW) flow/scripts/picture_spares.tcl > $(BUILD)/$(1)/picture_spares.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture_spares.log; exit 1; }
+	$(PICTURE_PALETTE) $$@ -colors 64 PNG8:$$@
+endef
+
+$(eval $(call spare_picture,ofe_tile,))
+$(eval $(call spare_picture,yacuiba_ofe,$(TILE_VIEW_DIR)/ofe_tile.lef))
+
+spare-pictures: $(IMAGE_DIR)/ofe_tile_spares.png $(IMAGE_DIR)/yacuiba_ofe_spares.png
+
+.PHONY: spare-pictures
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Mix, count by clock, area, reach from registers and macro pins, hold share
+# with and without the spares, and the reset points of the spare flops
+spare_report = $(call level_environment,$(1)) SPARE_STAGE=$(2) SPARE_REPORT=$(3)/report.txt \
+               SPARE_RESET_POINTS=$(3)/reset_points.txt $(PNR) flow/spare_report.tcl > $(3)/log 2>&1
+
+spare-report-ofe_tile spare-report-yacuiba_ofe: spare-report-%: $(BUILD)/%/$(FINAL_STAGE).odb flow/spare_report.tcl
+	@mkdir -p $(BUILD)/$*/spares
+	@$(call spare_report,$*,$(FINAL_STAGE),$(BUILD)/$*/spares) || { tail -20 $(BUILD)/$*/spares/log; exit 1; }
+	@cat $(BUILD)/$*/spares/report.txt
+
+spare-report: spare-report-ofe_tile spare-report-yacuiba_ofe
+
+# The report must fail on a layout from before the spares were placed
+spare-report-fails: $(BUILD)/ofe_tile/3_pdn.odb flow/spare_report.tcl
+	@mkdir -p $(BUILD)/ofe_tile/spares_fails
+	@if $(call spare_report,ofe_tile,3_pdn,$(BUILD)/ofe_tile/spares_fails); then \
+	    echo "spare report passed a layout without spares"; exit 1; \
+	elif grep -q 'Spare report FAILED' $(BUILD)/ofe_tile/spares_fails/log; then \
+	    grep FAIL $(BUILD)/ofe_tile/spares_fails/log; echo "spare report failed the layout without spares, as it should"; \
+	else \
+	    tail -20 $(BUILD)/ofe_tile/spares_fails/log; echo "spare report stopped without a verdict"; exit 1; \
+	fi
+
+.PHONY: spare-report-ofe_tile spare-report-yacuiba_ofe spare-report spare-report-fails
 
 # ============================================================================
 # Floorplan checks

@@ -110,3 +110,21 @@ set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
 set route_threads         8
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Region, clock, register names, clusters, mix and fence, in the order of
+# the data flow. Each channel has a small cluster of its own in its fence.
+set spare_clusters {
+    ports     core_clk {*_pin* u_input_queue.* u_output_queue.*}                    3 main    {}
+    writer    core_clk {u_slice_writer.* u_slice_roles.*}                            2 main    {}
+    fetch     core_clk {u_match_engine.u_fetcher.*}                                  4 main    {}
+    hamming   core_clk {u_match_engine.u_array.* u_match_engine.u_minimum.*}         4 main    {}
+    select    core_clk {u_match_engine.u_selector.* u_match_engine.sum_*}            1 main    {}
+    stats     core_clk {u_statistics.*}                                              2 main    {}
+    channel0_ core_clk {g_channel??0??.*}                                            3 channel channel_0
+    channel1_ core_clk {g_channel??1??.*}                                            3 channel channel_1
+    channel2_ core_clk {g_channel??2??.*}                                            3 channel channel_2
+}

@@ -23,9 +23,13 @@ set_placement_padding -global -left $placement_padding -right $placement_padding
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
 # ----------------------------------------------------------------------------
-# Scan stitch
+# Spare cells and scan stitch
 # ----------------------------------------------------------------------------
 
+# Spares go in after global placement, so that their regions are known, and
+# ahead of the stitch and the clock tree, which both take the spare flops
+source flow/scripts/netlist.tcl
+source flow/scripts/spares.tcl
 source flow/scripts/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

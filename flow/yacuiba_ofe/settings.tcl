@@ -136,3 +136,22 @@ set antenna_diode         sg13g2_antennanp
 set antenna_margin        20
 set slew_margin           40
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Region, clock, register names, clusters, mix and fence, in the order of
+# the data flow. Each spare flop takes the clock of the logic around it.
+set spare_clusters {
+    link       sensor_clk {u_event_link.*}                          1 main {}
+    fifo       sensor_clk {u_event_fifo.*}                          1 main {}
+    dispatch   core_clk   {u_dispatcher.* u_event_fifo.*}           2 main {}
+    rotation   core_clk   {u_rotation_control.*}                    1 main {}
+    merge      core_clk   {u_merge.*}                               1 main {}
+    regs_core  core_clk   {u_axil_regs.* u_status_counters.*}       1 main {}
+    regs_axil  axil_clk   {u_axil_regs.*}                           1 main {}
+}
+
+# Revision tie pairs, and the read-data registers whose multiplexer they join
+set revision_ties {u_axil_regs.u_revision.* {u_axil_regs.s_axil_rdata*}}
