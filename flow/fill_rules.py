@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 parser = argparse.ArgumentParser()
@@ -13,6 +14,8 @@ parser.add_argument("--router-rules", required=True)
 parser.add_argument("--activ-rules", required=True)
 parser.add_argument("--minimum-space", nargs="*", default=[],
                     help="layers whose fill keeps only the kit's minimum space to wires")
+parser.add_argument("--dense", nargs="*", default=[],
+                    help="layers whose fill takes the full deck's least filler width and space")
 arguments = parser.parse_args()
 
 # The kit's decks read their default values and let the technology's own
@@ -22,6 +25,18 @@ default = os.path.join(klayout, "tech", "drc", "rule_decks", "sg13g2_tech_defaul
 technology = os.path.join(klayout, "python", "sg13g2_pycell_lib", "sg13g2_tech_mod.json")
 rules = json.load(open(default))["drc_rules"]
 rules.update(json.load(open(technology))["drc_rules"])
+
+
+# The kit's full rule deck holds the filler width and space rules that the
+# rule values leave at wider figures (2.0 um and 0.6 um for Metal1 to Metal5)
+maximal = open(os.path.join(klayout, "tech", "drc", "rule_decks", "sg13g2_maximal.drc")).read()
+
+
+def deck_value(layer, check):
+    found = re.findall(rf"\b{layer}_filler\.ext_{check}\(([0-9.]+)\.um\)", maximal)
+    if len(found) != 1:
+        sys.exit(f"the kit's full rule deck gives no single {check} for {layer} filler: {found}")
+    return float(found[0])
 
 
 def rule(name):
@@ -63,14 +78,22 @@ top_choices = {
     "TopMetal2":   (134,    "TM2Fil"),
 }
 
+# A dense layer adds pieces of the full deck's least filler width, which fit
+# the gaps of 1.8 to 2.8 um between wires in the logic, and spaces them at
+# the deck's least filler space
 layers = {}
 for name, (number, to_fill, to_metal) in metal_choices.items():
+    sizes = metal_sizes
+    least_fill = rule("MFil_b")
     if name in arguments.minimum_space:
         to_metal = rule("MFil_c")
-    if to_fill < rule("MFil_b") or to_metal < rule("MFil_c") or metal_largest > rule("MFil_a2"):
+    if name in arguments.dense:
+        sizes = metal_sizes + [deck_value(name, "width")]
+        to_fill = least_fill = deck_value(name, "space")
+    if to_fill < least_fill or to_metal < rule("MFil_c") or max(sizes) > rule("MFil_a2"):
         sys.exit(f"{name}: fill choice below the kit's rules")
     layers[name] = {"layer": number, "datatype": 0, "name": name, "space_to_outline": 0,
-                    "non-opc": {"datatype": 22, "width": metal_sizes, "height": metal_sizes,
+                    "non-opc": {"datatype": 22, "width": sizes, "height": sizes,
                                 "space_to_fill": to_fill, "space_to_non_fill": to_metal}}
 
 for name, (number, prefix) in top_choices.items():

@@ -44,7 +44,7 @@ endef
 
 # layout_stage LEVEL STAGE SCRIPT INPUTS: a stage database behind the stamp of its inputs
 define layout_stage
-$$(eval $$(call content_stamp,$(1)-$(2),$(4) $(3) flow/scripts/load.tcl flow/$(1)/settings.tcl,$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(1)-$(2),$(4) $(3) flow/scripts/load.tcl flow/scripts/stage_rc.tcl flow/$(1)/settings.tcl,$(PNR_VERSION)))
 
 $(BUILD)/$(1)/$(2).odb: $(STAMPS)/$(1)-$(2).sha256
 	$$(call run_layout,$(1),$(3))
@@ -67,8 +67,8 @@ $(call layout_stage,$(1),8_fill,flow/scripts/fill.tcl,$(BUILD)/$(1)/7_eco.odb fl
 
 $(BUILD)/$(1)/fill/rules.json: flow/fill_rules.py $(STAMPS)/$(1)-fill-rules.sha256
 	$(PYTHON) flow/fill_rules.py --router-rules $$@ --activ-rules $(BUILD)/$(1)/fill/activ.json \
-	    --minimum-space $(FILL_MINIMUM_SPACE_$(1))
-$$(eval $$(call content_stamp,$(1)-fill-rules,flow/fill_rules.py,$(FILL_MINIMUM_SPACE_$(1))))
+	    --minimum-space $(FILL_MINIMUM_SPACE_$(1)) --dense $(FILL_DENSE_$(1))
+$$(eval $$(call content_stamp,$(1)-fill-rules,flow/fill_rules.py,$(FILL_MINIMUM_SPACE_$(1)) / $(FILL_DENSE_$(1))))
 
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
@@ -88,6 +88,13 @@ endef
 # same area takes 19.5% of Metal2 fill and 20.6% of Metal3.
 FILL_MINIMUM_SPACE_ofe_tile    := Metal2 Metal3
 FILL_MINIMUM_SPACE_yacuiba_ofe := Metal2 Metal3
+
+# Layers whose fill also takes pieces of the full deck's least filler width
+# and space. With 2 um pieces the tile's logic left 800 um windows of Metal2
+# at 26.8% at some offsets, under the 27% that a chip's own window offsets
+# call for; with 1 um pieces the same windows read 32% and more.
+FILL_DENSE_ofe_tile    := Metal2 Metal3
+FILL_DENSE_yacuiba_ofe := Metal2 Metal3
 
 TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
                     flow/ofe_tile/pin_order.txt

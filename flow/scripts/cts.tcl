@@ -26,7 +26,7 @@ foreach corner {slow fast} {
 }
 read_db $build_dir/4_place.odb
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/scripts/stage_rc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
 add_shift_mode [file join [file dirname $::env(SDC)] shift.sdc]
-source $platform/setRC.tcl
+source flow/scripts/stage_rc.tcl
 
 # The shift mode is timed with the scan enable and the test mode free, as
 # the repair stages time it. Held constant, their nets escape the timer's
@@ -58,11 +58,33 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set scenes    {slow fast shift_slow shift_fast}
 set spef_file $build_dir/7_eco.spef
 
+# The rules give one capacitance for every corner, 8.5% over sign-off's
+# nominal extraction, which sign-off scales by 1.12 at the slow corner and
+# 0.88 at the fast one. Without the same scale the fast corner was timed with
+# a quarter more capacitance than sign-off's, and its hold read 23 ps
+# optimistic at the top. The scenes of each corner read their own copy with
+# the unit scaled.
+set capacitance_scale {slow 1.032 fast 0.811}
+
 proc extract_timing {} {
-    global platform spef_file
+    global platform spef_file capacitance_scale
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $spef_file
-    read_spef $spef_file
+    set file [open $spef_file]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)$} $text -> value unit]} {
+        error "no C_UNIT in $spef_file"
+    }
+    foreach {corner scale} $capacitance_scale {
+        set corner_file [file rootname $spef_file]_$corner.spef
+        set file [open $corner_file w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT\s.*$} $text "*C_UNIT [expr {$value * $scale}] $unit"]
+        close $file
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $corner_file
+        }
+    }
 }
 
 proc violation_count {scene check} {

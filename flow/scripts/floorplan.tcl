@@ -9,7 +9,7 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $level
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/scripts/stage_rc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

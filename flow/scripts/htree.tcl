@@ -32,7 +32,7 @@ foreach corner {slow fast} {
 }
 read_db $build_dir/4_place.odb
 read_sdc -mode func $::env(SDC)
-source $platform/setRC.tcl
+source flow/scripts/stage_rc.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

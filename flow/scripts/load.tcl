@@ -72,7 +72,7 @@ proc load_stage {stage {corner slow}} {
     read_libraries $corner
     read_db $build_dir/$stage.odb
     read_sdc $::env(SDC)
-    source $platform/setRC.tcl
+    source flow/scripts/stage_rc.tcl
 }
 
 proc save_stage {stage} {

@@ -28,7 +28,7 @@ read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/scripts/stage_rc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

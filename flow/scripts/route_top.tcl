@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
 add_shift_mode $shift_sdc
-source $platform/setRC.tcl
+source flow/scripts/stage_rc.tcl
 
 # Clock gates, bus holders and antenna diodes stay out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
