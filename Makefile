@@ -256,6 +256,8 @@ include tests/scan/scan.mk tests/reset/reset.mk
 include tests/formal/formal.mk
 include flow/handoff.mk
 include flow/antenna.mk
+include flow/eco.mk
+include flow/eco.mk
 
 # ============================================================================
 # Continuous integration
