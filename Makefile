@@ -257,7 +257,6 @@ include tests/formal/formal.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include flow/eco.mk
-include flow/eco.mk
 
 # ============================================================================
 # Continuous integration

@@ -62,8 +62,9 @@ flow word, converted to the 64-bit stream word, or an unqualified match.
 At each rotation the model forms the statistics word of every tile, adds the
 unqualified and abandoned matches to the counters, and updates N in adaptive
 mode by the rules of the specification. It also keeps ``MEAN_DISTANCE``,
-``TILE_MATCHES_01``, ``TILE_MATCHES_23``, ``THRESHOLD_NOW`` and the counters, so
-that a case can compare any register with the model.
+``TILE_MATCHES_01``, ``TILE_MATCHES_23``, ``THRESHOLD_NOW`` and the counters,
+and returns the fixed value of ``ID``, so that a case can compare any register
+with the model.
 
 The model settles the points that the specification leaves open as the
 following table gives.
@@ -270,12 +271,17 @@ Run               Coverage                                    Check             
 ``statistics``    3,900 events for 490 us in one slice, so    ``TILE_MATCHES_*`` and                    DR-6
                   that each tile makes 256 to 511 matches     ``MEAN_DISTANCE`` against the stream,
                   and the summed matches exceed 1,024         counters
-``axil``          reset values, field masks, byte strobes,    responses and read values, counters of    DR-7
+``axil``          reset values, field masks, byte strobes,    responses and read values, counters of    DR-7, HR-8
                   read-only and unmapped addresses, address   back-to-back events, clears fitting one
                   without data, held responses, write and     fixed latency in every trial, a read
                   read of one register in one cycle, 16       presented with the release of
                   clears in a random word stream, reads       ``axil_rst_n`` taken on the third
-                  presented as ``axil_rst_n`` rises           ``axil_clk`` edge
+                  presented as ``axil_rst_n`` rises, ``ID``   ``axil_clk`` edge. ``ID`` reads
+                  written with all strobes (all ones, its     0x0FE0_1200 with OKAY, every write to
+                  inverted value, ``CLEAR``'s pattern) and    it gets SLVERR and leaves ``ID``, the
+                  with byte 0 alone, offsets from 0x50 up     writable registers and the counters as
+                                                              they were, and 0x50 and above give
+                                                              DECERR with data 0
 ``reset_alone``   each reset alone in mid-traffic with an     ``ev_ready``, handshake outputs,          DR-8, SR-4
                   access right after it, ``axil_rst_n``       configuration kept or reset, counters 0
                   before both kinds of ``core_clk`` edge,     in reset, read returns the old value or

@@ -52,8 +52,9 @@ def rule(name):
 
 # Sizes run from the kit's largest filler width down to its fill width. The
 # kit's minimum space between fills is MFil.b; Metal4 and Metal5 take the
-# kit generator's wider pitch, since at the minimum Metal5 passed its 60%
-# ceiling on the tile. Wires keep 1.0 um to fill on Metal2 to Metal5, over
+# kit generator's wider pitch, since with 2 um pieces at the minimum Metal5
+# passed its 60% ceiling on the tile (with the 1 um pieces of a dense layer
+# and 1.0 um to wires it reads 52%). Wires keep 1.0 um to fill on Metal2 to Metal5, over
 # twice the rule's minimum, to hold coupling down; Metal1, which carries cell
 # pins and rails, keeps the minimum, as do the layers that a level names
 # with --minimum-space where the wider space leaves windows too sparse.

@@ -91,10 +91,12 @@ FILL_MINIMUM_SPACE_yacuiba_ofe := Metal2 Metal3
 
 # Layers whose fill also takes pieces of the full deck's least filler width
 # and space. With 2 um pieces the tile's logic left 800 um windows of Metal2
-# at 26.8% at some offsets, under the 27% that a chip's own window offsets
-# call for; with 1 um pieces the same windows read 32% and more.
-FILL_DENSE_ofe_tile    := Metal2 Metal3
-FILL_DENSE_yacuiba_ofe := Metal2 Metal3
+# at 26.8% at some offsets, and the top's windows across the spine and the
+# east tiles' edges read 25.5% on Metal5, under the 27% that a chip's own
+# window offsets call for. With 1 um pieces the tile's lowest windows read
+# 32% (Metal2) to 41% (Metal5).
+FILL_DENSE_ofe_tile    := Metal2 Metal3 Metal4 Metal5
+FILL_DENSE_yacuiba_ofe := Metal2 Metal3 Metal4 Metal5
 
 TILE_INPUTS      := $(BUILD)/ofe_tile/synth/ofe_tile.v constraints/ofe_tile/func.sdc constraints/ofe_tile/budget.sdc \
                     flow/ofe_tile/pin_order.txt

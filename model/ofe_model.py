@@ -41,6 +41,10 @@ THRESHOLD_NOW = 0x3C
 MEAN_DISTANCE = 0x40
 TILE_MATCHES_01 = 0x44
 TILE_MATCHES_23 = 0x48
+ID = 0x4C
+
+# BLOCK 0x0FE0, MAJOR 0x12 (release 1.2 of the base layers), METAL 0x00
+ID_VALUE = 0x0FE0_1200
 
 CONFIG_RESET = {
     CTRL:         0x0000_0001,
@@ -394,6 +398,8 @@ class Engine:
             return self.tile_matches[0] | (self.tile_matches[1] << 16)
         if address == TILE_MATCHES_23:
             return self.tile_matches[2] | (self.tile_matches[3] << 16)
+        if address == ID:
+            return ID_VALUE
         return 0
 
     # events

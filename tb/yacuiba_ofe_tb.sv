@@ -29,6 +29,10 @@ module yacuiba_ofe_tb;
     localparam logic [7:0] MEAN_DISTANCE     = 8'h40;
     localparam logic [7:0] TILE_MATCHES_01   = 8'h44;
     localparam logic [7:0] TILE_MATCHES_23   = 8'h48;
+    localparam logic [7:0] ID                = 8'h4C;
+
+    // BLOCK 0x0FE0, MAJOR 0x12, METAL 0x00
+    localparam logic [31:0] ID_VALUE = 32'h0FE0_1200;
 
     localparam logic [1:0] OKAY   = 2'd0;
     localparam logic [1:0] SLVERR = 2'd2;
@@ -407,24 +411,52 @@ module yacuiba_ofe_tb;
         axil_release();
     endtask
 
+    function automatic string register_name(input logic [7:0] address);
+        case (address & 8'hFC)
+            CTRL:              return "CTRL";
+            CLEAR:             return "CLEAR";
+            THRESHOLD:         return "THRESHOLD";
+            BOUNDS:            return "BOUNDS";
+            BAND:              return "BAND";
+            CYCLE_LIMIT:       return "CYCLE_LIMIT";
+            MATCH_LIMITS:      return "MATCH_LIMITS";
+            FIFO_LEVEL:        return "FIFO_LEVEL";
+            EVENT_COUNT:       return "EVENT_COUNT";
+            DROP_COUNT:        return "DROP_COUNT";
+            MATCH_COUNT:       return "MATCH_COUNT";
+            UNQUALIFIED_COUNT: return "UNQUALIFIED_COUNT";
+            ABANDON_COUNT:     return "ABANDON_COUNT";
+            ROTATION_COUNT:    return "ROTATION_COUNT";
+            THRESHOLD_NOW:     return "THRESHOLD_NOW";
+            MEAN_DISTANCE:     return "MEAN_DISTANCE";
+            TILE_MATCHES_01:   return "TILE_MATCHES_01";
+            TILE_MATCHES_23:   return "TILE_MATCHES_23";
+            ID:                return "ID";
+            default:           return "unmapped";
+        endcase
+    endfunction
+
     task automatic write_register(input logic [7:0] address, input logic [31:0] data);
         logic [1:0] response;
         axil_write(address, data, 4'hF, response);
         if (response !== OKAY)
-            fail($sformatf("write 0x%08h to 0x%02h answered %0d", data, address, response));
+            fail($sformatf("write 0x%08h to %s (0x%02h) answered %0d", data, register_name(address),
+                           address, response));
     endtask
 
     task automatic read_register(input logic [7:0] address, output logic [31:0] data);
         logic [1:0] response;
         axil_read(address, data, response);
-        if (response !== OKAY) fail($sformatf("read of 0x%02h answered %0d", address, response));
+        if (response !== OKAY)
+            fail($sformatf("read of %s (0x%02h) answered %0d", register_name(address), address, response));
     endtask
 
     task automatic check_register(input logic [7:0] address, input logic [31:0] expected);
         logic [31:0] data;
         read_register(address, data);
         if (data !== expected)
-            fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, data, expected));
+            fail($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", register_name(address), address,
+                           data, expected));
     endtask
 
     // ------------------------------------------------------------------------
@@ -847,7 +879,13 @@ module yacuiba_ofe_tb;
                     if (latency_armed) begin
                         latency_armed = 1'b0;
                         send_event(operation[31:0], int'(operation[47:32]));
-                        fork arm_latency(int'(operation[13:0])); join_none
+                        // The stamp is copied as the fork starts, because a
+                        // simulator may evaluate the forked call's argument
+                        // only after operation holds the next line.
+                        fork
+                            automatic int stamp = int'(operation[13:0]);
+                            arm_latency(stamp);
+                        join_none
                     end else if (probe_armed) begin
                         probe_armed = 1'b0;
                         send_event(operation[31:0], int'(operation[47:32]));
@@ -860,7 +898,8 @@ module yacuiba_ofe_tb;
                 OP_WRITE: begin
                     axil_write(operation[39:32], operation[31:0], operation[43:40], response);
                     if (response !== OKAY)
-                        fail($sformatf("write to 0x%02h answered %0d", operation[39:32], response));
+                        fail($sformatf("write to %s (0x%02h) answered %0d", register_name(operation[39:32]),
+                                       operation[39:32], response));
                 end
                 OP_CHECK: if (case_checks) check_register(operation[39:32], operation[31:0]);
                 OP_SETTLE: settle(int'(operation[31:0]));
@@ -916,27 +955,28 @@ module yacuiba_ofe_tb;
         check_register(MATCH_LIMITS, 32'h000C_2805);
     endtask
 
+    function automatic logic [31:0] read_only_value(input logic [7:0] address);
+        case (address)
+            THRESHOLD_NOW: return 32'h0000_0800;
+            ID:            return ID_VALUE;
+            default:       return 32'd0;
+        endcase
+    endfunction
+
     task automatic test_register_map();
         logic [31:0] data;
         logic [1:0]  response;
-        logic [7:0]  status [11];
+        logic [7:0]  read_only [12];
         logic [7:0]  unmapped [5];
-        status = '{FIFO_LEVEL, EVENT_COUNT, DROP_COUNT, MATCH_COUNT, UNQUALIFIED_COUNT,
-                   ABANDON_COUNT, ROTATION_COUNT, THRESHOLD_NOW, MEAN_DISTANCE,
-                   TILE_MATCHES_01, TILE_MATCHES_23};
-        unmapped = '{8'h1C, 8'h4C, 8'h50, 8'h80, 8'hFC};
+        read_only = '{FIFO_LEVEL, EVENT_COUNT, DROP_COUNT, MATCH_COUNT, UNQUALIFIED_COUNT,
+                      ABANDON_COUNT, ROTATION_COUNT, THRESHOLD_NOW, MEAN_DISTANCE,
+                      TILE_MATCHES_01, TILE_MATCHES_23, ID};
+        unmapped = '{8'h1C, 8'h50, 8'h54, 8'h80, 8'hFC};
 
-        // reset values and reads of the status block
+        // reset values and reads of the read-only block
         phase = "reset values";
         check_reset_values();
-        foreach (status[i]) begin
-            read_register(status[i], data);
-            if (status[i] == THRESHOLD_NOW) begin
-                if (data !== 32'h0000_0800) fail($sformatf("THRESHOLD_NOW 0x%08h after reset", data));
-            end else if (data !== 32'd0) begin
-                fail($sformatf("status 0x%02h reads 0x%08h after reset", status[i], data));
-            end
-        end
+        foreach (read_only[i]) check_register(read_only[i], read_only_value(read_only[i]));
 
         // writable bits
         phase = "field masks";
@@ -979,9 +1019,10 @@ module yacuiba_ofe_tb;
 
         // read-only and unmapped addresses
         phase = "responses";
-        foreach (status[i]) begin
-            axil_write(status[i], 32'hFFFF_FFFF, 4'hF, response);
-            expect_response($sformatf("write to read-only 0x%02h", status[i]), response, SLVERR);
+        foreach (read_only[i]) begin
+            axil_write(read_only[i], 32'hFFFF_FFFF, 4'hF, response);
+            expect_response($sformatf("write to read-only %s", register_name(read_only[i])), response,
+                            SLVERR);
         end
         axil_read(CLEAR, data, response);
         expect_response("read of CLEAR", response, OKAY);
@@ -994,11 +1035,23 @@ module yacuiba_ofe_tb;
             if (data !== 32'd0) fail($sformatf("unmapped 0x%02h reads 0x%08h", unmapped[i], data));
         end
         check_reset_values();
-        foreach (status[i]) begin
-            read_register(status[i], data);
-            if (status[i] != THRESHOLD_NOW && data !== 32'd0)
-                fail($sformatf("status 0x%02h changed by a write to 0x%08h", status[i], data));
+        foreach (read_only[i]) begin
+            read_register(read_only[i], data);
+            if (read_only[i] != THRESHOLD_NOW && data !== read_only_value(read_only[i]))
+                fail($sformatf("%s reads 0x%08h after the writes to the read-only registers, expected 0x%08h",
+                               register_name(read_only[i]), data, read_only_value(read_only[i])));
         end
+
+        // identification register
+        phase = "ID";
+        check_register(ID, ID_VALUE);
+        axil_write(ID, ~ID_VALUE, 4'hF, response);
+        expect_response("write of 0xF01FEDFF to ID", response, SLVERR);
+        axil_write(ID, 32'h0000_0003, 4'b0001, response);
+        expect_response("write to byte 0 of ID", response, SLVERR);
+        check_register(ID, ID_VALUE);
+        check_reset_values();
+        check_register(CLEAR, 32'd0);
 
         // low address bits are ignored
         phase = "address bits";
@@ -1274,6 +1327,14 @@ module yacuiba_ofe_tb;
         settle(200);
         check_register(EVENT_COUNT, 32'd300);
         check_register(DROP_COUNT, 32'd20);
+
+        // a write to ID with CLEAR's pattern clears nothing
+        axil_write(ID, 32'h1, 4'hF, response);
+        expect_response("write of 0x00000001 to ID", response, SLVERR);
+        check_register(EVENT_COUNT, 32'd300);
+        check_register(DROP_COUNT, 32'd20);
+        check_register(THRESHOLD, 32'h0000_FFFF);
+        check_register(ID, ID_VALUE);
         axil_write(CLEAR, 32'h1, 4'b1110, response);
         expect_response("CLEAR without byte 0", response, OKAY);
         check_register(EVENT_COUNT, 32'd300);

@@ -146,6 +146,13 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 set spare_clusters {
     link       sensor_clk {u_event_link.*}                          1 main {}
     fifo       sensor_clk {u_event_fifo.*}                          1 main {}
+    dispatch   core_clk   {u_dispatcher.* u_event_fifo.*}           3 main {}
+    rotation   core_clk   {u_rotation_control.*}                    2 main {}
+    merge      core_clk   {u_merge.*}                               3 main {}
+    regs_core  core_clk   {u_axil_regs.* u_status_counters.*}       3 main {}
+    regs_axil  axil_clk   {u_axil_regs.*}                           3 main {}
+}                          1 main {}
+    fifo       sensor_clk {u_event_fifo.*}                          1 main {}
     dispatch   core_clk   {u_dispatcher.* u_event_fifo.*}           2 main {}
     rotation   core_clk   {u_rotation_control.*}                    1 main {}
     merge      core_clk   {u_merge.*}                               1 main {}
