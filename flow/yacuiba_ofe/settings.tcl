@@ -151,13 +151,6 @@ set spare_clusters {
     merge      core_clk   {u_merge.*}                               3 main {}
     regs_core  core_clk   {u_axil_regs.* u_status_counters.*}       3 main {}
     regs_axil  axil_clk   {u_axil_regs.*}                           3 main {}
-}                          1 main {}
-    fifo       sensor_clk {u_event_fifo.*}                          1 main {}
-    dispatch   core_clk   {u_dispatcher.* u_event_fifo.*}           2 main {}
-    rotation   core_clk   {u_rotation_control.*}                    1 main {}
-    merge      core_clk   {u_merge.*}                               1 main {}
-    regs_core  core_clk   {u_axil_regs.* u_status_counters.*}       1 main {}
-    regs_axil  axil_clk   {u_axil_regs.*}                           1 main {}
 }
 
 # Revision tie pairs, and the read-data registers whose multiplexer they join
