@@ -302,7 +302,7 @@ signoff-run-top:
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
-                 flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures handoff views-check views-check-fails views-check-extraction-fails \
+                 flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures revision-report revision-report-fails handoff views-check views-check-fails views-check-extraction-fails \
                  handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails
 
 signoff:

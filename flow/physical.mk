@@ -312,6 +312,28 @@ spare-report-fails: $(BUILD)/ofe_tile/3_pdn.odb flow/spare_report.tcl
 .PHONY: spare-report-ofe_tile spare-report-yacuiba_ofe spare-report spare-report-fails
 
 # ============================================================================
+# Revision ties
+# ============================================================================
+
+# Each metal revision bit on one tie of its pair, wired on Metal1 and Metal2
+revision-report: $(BUILD)/yacuiba_ofe/$(FINAL_STAGE).odb flow/revision_report.tcl
+	$(call level_environment,yacuiba_ofe) REVISION_STAGE=$(FINAL_STAGE) $(PNR) flow/revision_report.tcl \
+	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/revision_report.log
+
+# The report must fail on a layout without the ties
+revision-report-fails: $(BUILD)/ofe_tile/$(FINAL_STAGE).odb flow/revision_report.tcl
+	@if $(call level_environment,ofe_tile) REVISION_STAGE=$(FINAL_STAGE) $(PNR) flow/revision_report.tcl \
+	        > $(BUILD)/ofe_tile/revision_report_fails.log 2>&1; then \
+	    echo "revision report passed a layout without ties"; exit 1; \
+	elif grep -q 'Revision report FAILED' $(BUILD)/ofe_tile/revision_report_fails.log; then \
+	    grep -m 2 FAIL $(BUILD)/ofe_tile/revision_report_fails.log; echo "revision report failed the tile, as it should"; \
+	else \
+	    tail -20 $(BUILD)/ofe_tile/revision_report_fails.log; echo "revision report stopped without a verdict"; exit 1; \
+	fi
+
+.PHONY: revision-report revision-report-fails
+
+# ============================================================================
 # Floorplan checks
 # ============================================================================
 
