@@ -257,6 +257,7 @@ include tests/formal/formal.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include flow/eco.mk
+include flow/rc_compare.mk
 
 # ============================================================================
 # Continuous integration
