@@ -2,18 +2,18 @@ name,figure,value
 ofe_tile,bench_candidate_columns,4
 ofe_tile,bench_event_cycles,3
 ofe_tile,bench_match_cycles,92
-ofe_tile,cell_area_um2,344319
+ofe_tile,cell_area_um2,349256
 ofe_tile,core_area_um2,1.52745e+06
 ofe_tile,die_area_um2,1.54866e+06
 ofe_tile,excepted_endpoints,0
 ofe_tile,exceptions,4
-ofe_tile,hold_slack_ns,0.113801
+ofe_tile,hold_slack_ns,0.115786
 ofe_tile,period_ns,8.51
-ofe_tile,power_mw,12.1873
-ofe_tile,setup_slack_ns,0.209429
+ofe_tile,power_mw,12.7076
+ofe_tile,setup_slack_ns,0.181656
 ofe_tile,synth_cells,16327
-ofe_tile,timed_endpoints,12950
-ofe_tile,wire_length_um,1.11031e+06
+ofe_tile,timed_endpoints,13000
+ofe_tile,wire_length_um,1.12706e+06
 yacuiba_ofe,bench_candidate_columns,4
 yacuiba_ofe,bench_event_cycles,3
 yacuiba_ofe,bench_match_cycles,92
