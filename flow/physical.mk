@@ -52,7 +52,9 @@ $(BUILD)/$(1)/$(2).odb: $(STAMPS)/$(1)-$(2).sha256
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
 endef
 
-# level_stages LEVEL FLOORPLAN_INPUTS CLOCK_STAGE CLOCK_SCRIPT ROUTE_SCRIPT CLOCK_INPUTS
+# level_stages LEVEL FLOORPLAN_INPUTS CLOCK_STAGE CLOCK_SCRIPT ROUTE_SCRIPT CLOCK_INPUTS TIMING_VIEWS
+# The stages that time the level read the timing views of its blocks, so a
+# new view redoes them even where the floorplan comes out the same
 define level_stages
 $(call layout_stage,$(1),1_floorplan,flow/scripts/floorplan.tcl,$(2))
 $(call layout_stage,$(1),2_scan_swap,flow/scripts/scan_swap.tcl,$(BUILD)/$(1)/1_floorplan.odb)
@@ -60,9 +62,9 @@ $(call layout_stage,$(1),3_pdn,flow/scripts/pdn.tcl,$(BUILD)/$(1)/2_scan_swap.od
 $(call layout_stage,$(1),4_place,flow/scripts/place.tcl,$(BUILD)/$(1)/3_pdn.odb flow/scripts/scan_stitch.tcl \
     flow/scripts/netlist.tcl flow/scripts/spares.tcl)
 
-$(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6))
-$(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb flow/scripts/block_diodes.tcl)
-$(call layout_stage,$(1),7_eco,flow/scripts/eco.tcl,$(BUILD)/$(1)/6_route.odb flow/scripts/modes.tcl constraints/$(1)/shift.sdc)
+$(call layout_stage,$(1),$(3),flow/scripts/$(4),$(BUILD)/$(1)/4_place.odb $(6) $(7))
+$(call layout_stage,$(1),6_route,flow/scripts/$(5),$(BUILD)/$(1)/$(3).odb flow/scripts/block_diodes.tcl $(7))
+$(call layout_stage,$(1),7_eco,flow/scripts/eco.tcl,$(BUILD)/$(1)/6_route.odb flow/scripts/modes.tcl constraints/$(1)/shift.sdc $(7))
 $(call layout_stage,$(1),8_fill,flow/scripts/fill.tcl,$(BUILD)/$(1)/7_eco.odb flow/$(1)/fill.tcl $(BUILD)/$(1)/fill/rules.json)
 
 $(BUILD)/$(1)/fill/rules.json: flow/fill_rules.py $(STAMPS)/$(1)-fill-rules.sha256
@@ -106,7 +108,7 @@ TOP_CLOCK_INPUTS := flow/scripts/block_clock.tcl flow/scripts/modes.tcl constrai
 
 # The top builds its own H-tree and protects the tile pins before routing
 $(eval $(call level_stages,ofe_tile,$(TILE_INPUTS),5_cts,cts.tcl,route.tcl))
-$(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top.tcl,$(TOP_CLOCK_INPUTS)))
+$(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top.tcl,$(TOP_CLOCK_INPUTS),$(TILE_VIEWS)))
 
 # ============================================================================
 # Tile GDS
