@@ -61,6 +61,12 @@ clock_tree_synthesis \
     -max_skew $cts_max_skew \
     -apply_ndr none
 
+# With the spare flops the builder put the macro clock pins 0.25 ns ahead of
+# the earliest register and the tile's clock arrivals spread by 1.05 ns,
+# which the top reads as 0.72 ns of skew across the hierarchy (limit 0.6).
+# Evening out the tree on skew alone brings the spread to 0.84 ns.
+repair_clock_tree -no_timing -max_skew $cts_max_skew -rounds 6 -more_rounds
+
 # The SRAM clock pins stay on the net, and the builder gives each a leaf
 # buffer of the register tree. Taken off before the tree and hung on a leaf
 # with room after it, they ended 420 um from their drivers.
