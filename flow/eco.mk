@@ -20,6 +20,10 @@ ECO_SPARE_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21o_1 sg13g
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_LIBERTY  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# Sign-off's electrical check allows a cell output at most this many loads,
+# so the patch taps no release net that has no room left
+ECO_MAX_FANOUT := 8
+
 # eco_files LEVEL FILES: the level's RTL with the case's modules in place of their own
 eco_files = $(foreach file,$(2),$(or $(wildcard $(ECO_CASES)/$(1)/$(notdir $(file))),$(file)))
 
@@ -49,28 +53,36 @@ eco-stage-$(1): tools/synth_patch.tcl flow/eco_patch.py flow/eco_def.py flow/scr
 	    || { tail -20 $(ECO_DIR)/$(1)/synth/synth.log; exit 1; }
 	@$(call synthesis_log_check,$(ECO_DIR)/$(1)/synth/synth.log)
 
-	$(PYTHON) flow/eco_patch.py --release $(ECO_DIR)/$(1)/release.v --changed $(ECO_DIR)/$(1)/synth/$(1).v \
-	    --liberty $(ECO_LIBERTY) $(foreach macro,$(3),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(6) \
-	    --def $(ECO_RELEASE_$(1))/8_fill.def --spares $(ECO_RELEASE_$(1))/spares.json \
-	    $(if $(wildcard $(ECO_RELEASE_$(1))/spares/reset_points.txt),--reset-points $(ECO_RELEASE_$(1))/spares/reset_points.txt) \
-	    --hold scan_en=0 test_mode=0 --ignore 'scan_out*' \
-	    --edits $(ECO_DIR)/$(1)/edits.txt --report $(ECO_DIR)/$(1)/patch.txt
-
-	$(call level_environment,$(1)) ECO_STEP=patch ECO_DIR=$(ECO_DIR)/$(1) ECO_START=$(ECO_RELEASE_$(1)) \
-	    ECO_EDITS=$(ECO_DIR)/$(1)/edits.txt $(PNR) -log $(ECO_DIR)/$(1)/1_patch.log flow/scripts/eco_metal.tcl > /dev/null \
-	    || { tail -20 $(ECO_DIR)/$(1)/1_patch.log; exit 1; }
-	$(PYTHON) flow/eco_def.py trim --patched $(ECO_DIR)/$(1)/patched.def --changes $(ECO_DIR)/$(1)/changes_patch.txt \
-	    --lef $(ECO_TECH_LEF) --output $(ECO_DIR)/$(1)/trimmed.def --changes-out $(ECO_DIR)/$(1)/changes.txt \
-	    | tee $(ECO_DIR)/$(1)/trim.txt
-	$(call level_environment,$(1)) ECO_STEP=route ECO_DIR=$(ECO_DIR)/$(1) ECO_START=$(ECO_RELEASE_$(1)) \
-	    $(PNR) -log $(ECO_DIR)/$(1)/2_route.log flow/scripts/eco_metal.tcl > /dev/null \
-	    || { tail -20 $(ECO_DIR)/$(1)/2_route.log; exit 1; }
+	# A spare whose pin the route cannot reach beside the held wiring is left
+	# out and the patch made again, at most twice
+	@avoided=; for attempt in 1 2 3; do \
+	    $(PYTHON) flow/eco_patch.py --release $(ECO_DIR)/$(1)/release.v --changed $(ECO_DIR)/$(1)/synth/$(1).v \
+	        --liberty $(ECO_LIBERTY) $(foreach macro,$(3),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(6) \
+	        --def $(ECO_RELEASE_$(1))/8_fill.def --spares $(ECO_RELEASE_$(1))/spares.json \
+	        $(if $(wildcard $(ECO_RELEASE_$(1))/spares/reset_points.txt),--reset-points $(ECO_RELEASE_$(1))/spares/reset_points.txt) \
+	        --hold scan_en=0 test_mode=0 --ignore 'scan_out*' --max-fanout $(ECO_MAX_FANOUT) --avoid $$$$avoided \
+	        --edits $(ECO_DIR)/$(1)/edits.txt --report $(ECO_DIR)/$(1)/patch.txt || exit 1; \
+	    $(call level_environment,$(1)) ECO_STEP=patch ECO_DIR=$(ECO_DIR)/$(1) ECO_START=$(ECO_RELEASE_$(1)) \
+	        ECO_EDITS=$(ECO_DIR)/$(1)/edits.txt $(PNR) -log $(ECO_DIR)/$(1)/1_patch.log flow/scripts/eco_metal.tcl > /dev/null \
+	        || { tail -20 $(ECO_DIR)/$(1)/1_patch.log; exit 1; }; \
+	    $(PYTHON) flow/eco_def.py trim --patched $(ECO_DIR)/$(1)/patched.def --changes $(ECO_DIR)/$(1)/changes_patch.txt \
+	        --lef $(ECO_TECH_LEF) --output $(ECO_DIR)/$(1)/trimmed.def --changes-out $(ECO_DIR)/$(1)/changes.txt \
+	        | tee $(ECO_DIR)/$(1)/trim.txt || exit 1; \
+	    rm -f $(ECO_DIR)/$(1)/unreachable.txt; \
+	    if $(call level_environment,$(1)) ECO_STEP=route ECO_DIR=$(ECO_DIR)/$(1) ECO_START=$(ECO_RELEASE_$(1)) \
+	        $(PNR) -log $(ECO_DIR)/$(1)/2_route.log flow/scripts/eco_metal.tcl > /dev/null; then break; fi; \
+	    tail -20 $(ECO_DIR)/$(1)/2_route.log; \
+	    unreachable=$$$$(cat $(ECO_DIR)/$(1)/unreachable.txt 2>/dev/null); \
+	    if [ -z "$$$$unreachable" ] || [ $$$$attempt -eq 3 ]; then exit 1; fi; \
+	    avoided="$$$$avoided $$$$unreachable"; \
+	    cp $(ECO_DIR)/$(1)/2_route.log $(ECO_DIR)/$(1)/2_route_try$$$$attempt.log; \
+	    echo "eco: the route could not reach the pins of" $$$$unreachable", so the patch is made again without them"; \
+	done
 	$(PYTHON) flow/eco_def.py splice --trimmed $(ECO_DIR)/$(1)/trimmed.def --routed $(ECO_DIR)/$(1)/routed.def \
 	    --changes $(ECO_DIR)/$(1)/changes_routed.txt --output $(ECO_DIR)/$(1)/spliced.def
 
 	$(PYTHON) flow/eco_def.py fill-rules --rules $(ECO_RELEASE_$(1))/fill/rules.json --folder $(ECO_DIR)/$(1)/fill
 	$(call level_environment,$(1)) ECO_STEP=finish ECO_DIR=$(ECO_DIR)/$(1) ECO_START=$(ECO_RELEASE_$(1)) \
-	    ECO_FILL_RULES=$(ECO_RELEASE_$(1))/fill/rules.json \
 	    $(PNR) -log $(ECO_DIR)/$(1)/3_finish.log flow/scripts/eco_metal.tcl > /dev/null \
 	    || { tail -20 $(ECO_DIR)/$(1)/3_finish.log; exit 1; }
 	@grep -h '^ECO' $(ECO_DIR)/$(1)/1_patch.log $(ECO_DIR)/$(1)/2_route.log $(ECO_DIR)/$(1)/3_finish.log

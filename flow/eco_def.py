@@ -338,9 +338,18 @@ def command_compare(arguments):
 def command_fill_rules(arguments):
     rules = json.load(open(arguments.rules))
     os.makedirs(arguments.folder, exist_ok=True)
+    spaces = []
     for name, layer in rules["layers"].items():
         one = dict(rules, layers={name: layer})
         json.dump(one, open(os.path.join(arguments.folder, f"{name}.json"), "w"), indent=1)
+        space = max((group["space_to_non_fill"] for key, group in layer.items()
+                     if isinstance(group, dict) and "space_to_non_fill" in group), default=None)
+        if space is None:
+            raise SystemExit(f"eco_def: {arguments.rules} gives {name} no space to other metal")
+        spaces.append(f"{name} {space}\n")
+
+    # The layout session has no JSON reader, so it takes the spaces as a table
+    open(os.path.join(arguments.folder, "spaces.txt"), "w").write("".join(spaces))
 
 
 def main():

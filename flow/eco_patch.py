@@ -533,10 +533,12 @@ def distance(a, b):
 
 
 class Patch:
-    def __init__(self, release, new, places, spares, held, reset_points, ignored):
+    def __init__(self, release, new, places, spares, held, reset_points, ignored, avoided=(), max_fanout=None):
         self.release, self.new, self.places, self.held = release, new, places, held
         self.ignored_ports = ignored
         self.spares, self.reset_points = spares, reset_points
+        self.avoided = set(avoided)
+        self.max_fanout = max_fanout
         self.edits, self.nets, self.used, self.notes = [], [], {}, []
         self.compiled = {(cell.name, pin): compile(compile_function(text), "<function>", "eval")
                          for cell in release.cells.values() for pin, text in cell.functions.items()
@@ -669,7 +671,7 @@ class Patch:
             for cell in cluster["cells"]:
                 name = cell["name"]
                 kind = self.release.cells.get(cell["master"])
-                if name in self.used or name not in self.release.instances:
+                if name in self.used or name in self.avoided or name not in self.release.instances:
                     continue
                 if (master is None and not (kind and kind.flop)) or (master is not None and cell["master"] != master):
                     continue
@@ -724,9 +726,15 @@ class Patch:
             return None
         return self.places.get(driver[0])
 
+    def has_room(self, net):
+        """Whether a cell that drives the net can take one more load under the fanout limit."""
+        if self.max_fanout is None or self.release.driver.get(net, ("port",))[0] == "port":
+            return True
+        return len(self.release.loads.get(net, [])) < self.max_fanout
+
     def release_net(self, word, near):
         """The release net that carries this word, from a plain driver and nearest first."""
-        choices = self.by_word.get(word, [])
+        choices = [net for net in self.by_word.get(word, []) if self.has_room(net)]
         return min(choices, key=lambda net: self.rank(net, near)) if choices else None
 
     def masked_net(self, word, care, near):
@@ -735,7 +743,7 @@ class Patch:
         for inverted in (False, True):
             target = (word ^ MASK if inverted else word) & care
             for net, other in self.words.items():
-                if other & care == target:
+                if other & care == target and self.has_room(net):
                     rank = (inverted, self.rank(net, near))
                     if best is None or rank < best[0]:
                         best = (rank, net, inverted)
@@ -1063,6 +1071,7 @@ class Patch:
                 tries.append((masters["!A+B"], inside, lambda a, b: (a | b) ^ MASK, target, same))
         best = None
         for master, candidates, function, target, same in tries:
+            candidates = [item for item in candidates if self.has_room(item[0])]
             candidates.sort(key=lambda item: self.rank(item[0], near))
             candidates = candidates[:400]
             for index, (first, first_word) in enumerate(candidates):
@@ -1132,6 +1141,8 @@ def main():
     parser.add_argument("--reset-points", default=None)
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in the functional mode")
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that layout adds or rewires")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spares whose pins an earlier route could not reach")
+    parser.add_argument("--max-fanout", type=int, default=None, help="loads that a cell output may drive")
     parser.add_argument("--edits", required=True, help="edit list for the layout stage")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -1156,7 +1167,9 @@ def main():
         port, value = item.split("=")
         held[port] = int(value)
 
-    patch = Patch(release, new, places, spares, held, reset_points, arguments.ignore)
+    patch = Patch(release, new, places, spares, held, reset_points, arguments.ignore, arguments.avoid, arguments.max_fanout)
+    if arguments.avoid:
+        patch.notes.append(f"spares left out, their pins unreachable in an earlier route: {', '.join(arguments.avoid)}")
     left = patch.build()
 
     with open(arguments.edits, "w") as file:

@@ -157,7 +157,7 @@ if {$step eq "patch"} {
         set old [$iterm getNet]
         if {$old ne "NULL"} {
             release_touch $old touched_nets
-            dict lappend removed [$old getName] [list $name $pin [pin_shapes $iterm]]
+            dict lappend removed [plain_name [$old getName]] [list $name $pin [pin_shapes $iterm]]
             $iterm disconnect
         }
         if {$verb eq "connect"} {
@@ -373,10 +373,34 @@ if {$step eq "route"} {
         puts "ECO antennas  $violations after bridges"
     }
     set file [open $eco_dir/route_drc.rpt]
-    set left [regexp -all {violation type} [read $file]]
+    set report [read $file]
+    close $file
+    set left [regexp -all {violation type} $report]
+
+    # A spare whose pin the router cannot reach beside a held net is named,
+    # so that the patch can take another spare of its kind
+    set unreachable {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+        lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDefUnits])}}] bx1 by1 bx2 by2
+        foreach name [dict keys $routed] {
+            foreach iterm [[$block findNet $name] getITerms] {
+                set inst [$iterm getInst]
+                set bbox [$inst getBBox]
+                if {[string match spare_* [$inst getName]] && [$inst getName] ni $unreachable
+                        && [$bbox xMin] < $bx2 + $reach && [$bbox xMax] > $bx1 - $reach
+                        && [$bbox yMin] < $by2 + $reach && [$bbox yMax] > $by1 - $reach} {
+                    lappend unreachable [$inst getName]
+                }
+            }
+        }
+    }
+    set file [open $eco_dir/unreachable.txt w]
+    foreach name $unreachable {
+        puts $file $name
+    }
     close $file
     if {$left > 0} {
-        error "ECO $left routing violations are left, see $eco_dir/route_drc.rpt"
+        error "ECO $left routing violations are left, see $eco_dir/route_drc.rpt; spares beside them: [join $unreachable {, }]"
     }
     if {[llength [$block getInsts]] != $cells_before} {
         error "ECO the route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
@@ -424,14 +448,13 @@ if {$step eq "finish"} {
     # Metal fill about the new wires
     # ------------------------------------------------------------------------
 
-    set rules_file $::env(ECO_FILL_RULES)
     set rules [dict create]
-    set file [open $rules_file]
-    set text [read $file]
-    close $file
-    foreach {match layer space} [regexp -all -inline {"name": "(\w+)".*?"space_to_non_fill": ([0-9.]+)} $text] {
+    set file [open $eco_dir/fill/spaces.txt]
+    while {[gets $file line] >= 0} {
+        lassign $line layer space
         dict set rules $layer [expr {round($space * $dbu)}]
     }
+    close $file
 
     proc overlaps {a b} {
         lassign $a ax1 ay1 ax2 ay2
@@ -475,19 +498,37 @@ if {$step eq "finish"} {
     }
 
     # Fill within its space of a new wire goes, and its place is filled anew
+    set spaced [dict create]
+    set bounds [dict create]
+    foreach item $new_wires {
+        lassign $item layer box
+        if {![dict exists $rules $layer]} {
+            continue
+        }
+        set box [grown $box [dict get $rules $layer]]
+        dict lappend spaced $layer $box
+        if {[dict exists $bounds $layer]} {
+            lassign [dict get $bounds $layer] x1 y1 x2 y2
+            set box [list [expr {min($x1, [lindex $box 0])}] [expr {min($y1, [lindex $box 1])}] \
+                         [expr {max($x2, [lindex $box 2])}] [expr {max($y2, [lindex $box 3])}]]
+        }
+        dict set bounds $layer $box
+    }
+
     set areas {}
     set removed 0
-    set fills_before [llength [$block getFills]]
     foreach fill [$block getFills] {
         set layer [[$fill getTechLayer] getName]
-        if {![dict exists $rules $layer]} {
+        if {![dict exists $spaced $layer]} {
             continue
         }
         set rect [$fill getRect]
         set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        foreach item $new_wires {
-            lassign $item wire_layer wire_box
-            if {$wire_layer eq $layer && [overlaps $box [grown $wire_box [dict get $rules $layer]]]} {
+        if {![overlaps $box [dict get $bounds $layer]]} {
+            continue
+        }
+        foreach wire_box [dict get $spaced $layer] {
+            if {[overlaps $box $wire_box]} {
                 lappend areas [list $layer $box]
                 odb::dbFill_destroy $fill
                 incr removed
@@ -579,6 +620,12 @@ if {$step eq "finish"} {
     # ------------------------------------------------------------------------
 
     detailed_route -check_only -output_drc $eco_dir/8_fill_drc.rpt
+    set file [open $eco_dir/8_fill_drc.rpt]
+    set left [regexp -all {violation type} [read $file]]
+    close $file
+    if {$left > 0} {
+        error "ECO $left routing violations in the filled layout, see $eco_dir/8_fill_drc.rpt"
+    }
     set faults [compare_cells $eco_dir/cells_start.txt]
     if {[llength $faults] > 0} {
         error "ECO [llength $faults] cells changed in the fill step"
