@@ -112,6 +112,14 @@ check_antennas
 
 detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
 
+# Detailed wires run longer than their global routes, and sign-off counts
+# the tile pins' own metal on top of the router's figure: one net between
+# two tiles read 201.07 at sign-off against a limit of 200, where the
+# router's check read 191.75. Nets within the margin of the limit on the
+# detailed wires get bridges, and their routes are mended.
+repair_antennas $antenna_diode -ratio_margin $routed_antenna_margin -jumper_only
+detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

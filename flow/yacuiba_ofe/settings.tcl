@@ -134,6 +134,7 @@ set hold_margin             0.20
 set layer_adjustment      {Metal2 0.60 Metal3 0.40 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        20
+set routed_antenna_margin 10
 set slew_margin           40
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
