@@ -26,7 +26,7 @@ yacuiba_ofe,hold_slack_ns,0.107376
 yacuiba_ofe,match_column_cycles,368
 yacuiba_ofe,max_delays_ns,8.51
 yacuiba_ofe,period_ns,8.51
-yacuiba_ofe,power_mw,58.005
+yacuiba_ofe,power_mw,60.7629
 yacuiba_ofe,setup_slack_ns,0.80107
 yacuiba_ofe,synth_cells,7464
 yacuiba_ofe,timed_endpoints,11219
