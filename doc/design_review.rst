@@ -141,21 +141,21 @@ table gives each finding, its fix and the run that covers it.
 =====  ========  ==============================================  ==============================================  ==================================
 ID     Severity  Failing case                                    Fix                                             Covered by
 =====  ========  ==============================================  ==============================================  ==================================
-ER-1   high      An ECO that removes a tie, refills cells or     Ties stay and only the metal to a used pin is   run 022: the tile's ECO trial
-                 adds diodes breaks ``base_layers``; a long      cut; the ECO stage starts from ``8_fill`` with  passes ``[frozen]`` with
+ER-1   high      An ECO that removes a tie, refills cells or     Ties stay and only the metal to a used pin is   run 023: the ECO trials of both
+                 adds diodes breaks ``base_layers``; a long      cut; the ECO stage starts from ``8_fill`` with  levels pass ``[frozen]`` with
                  ECO net into a small spare input can break      every cell fixed, redoes only the metal fill,   ``base_layers``; the stage's own
                  the antenna rule                                mends antennas by layer changes and stops on    cell check fails on a moved cell
                                                                  any added, removed or moved cell
-ER-2   high      Routing the changed nets moves neighbours and   Only the changed nets are routed, every other   run 022: 14 nets routed, no
-                 clock trunks, which then get fill at the        net held as special wiring in a scratch         wire of another net changed; the
-                 minimum space                                   session and the routing spliced back; the fill  wire comparison fails on a moved
-                                                                 keeps its clock keep-out                        wire
-ER-3   medium    A changed register of a gated unit has no       The patch is resynthesised with clock gating    run 022: a register of the gated
+ER-2   high      Routing the changed nets moves neighbours and   Only the changed nets are routed, every other   run 023: 10 and 19 nets routed,
+                 clock trunks, which then get fill at the        net held as special wiring in a scratch         no wire of another net changed;
+                 minimum space                                   session and the routing spliced back; the fill  the wire comparison fails on a
+                                                                 keeps its clock keep-out                        moved wire
+ER-3   medium    A changed register of a gated unit has no       The patch is resynthesised with clock gating    run 023: a register of the gated
                  spare clock gate to map to                      off, its enable as a multiplexer; two           statistics unit moved to a spare
                                                                  multiplexers in each cluster; reset points      flop and multiplexer
                                                                  with room listed
 ER-4   medium    No spares within reach of the macro pins, and   Three clusters with delay cells and a flop in   run 022: spare report, every macro
-                 no delay cells for a macro input's hold         each macro channel fence; delay cells in        pin within 156 um of its channel's
+                 no delay cells for a macro input's hold         each macro channel fence; delay cells in        pin within 163 um of its channel's
                                                                  every cluster                                   spares
 ER-5   medium    A spare flop of the wrong clock makes a new     Each spare flop takes the clock of the logic    run 022: spare count by clock at
                  crossing on the event link or the register      around it; clusters on ``sensor_clk`` and       the top

@@ -537,7 +537,10 @@ their sign-off runs. The fill stage (``8_fill``) follows the ECO stage. It
 puts a decap cell in place of each eight-site fill cell that no signal wire
 on Metal1 comes near, fills Metal1 to TopMetal2 with the router, and draws
 Activ fill into the streamed GDS. The fill rules are derived from the kit's
-rule values at run time. The fill keeps the following distances.
+rule values at run time. Metal2 to Metal5 take pieces from 5 um down to the
+1 um that the kit's full rule deck allows, 0.42 um apart, so that the gaps
+between the wires of the logic take fill too. The fill keeps the following
+distances.
 
 =========================================  ==========================================================
 Keep-out                                   Distance
@@ -621,7 +624,93 @@ at the fast corner, and flat timing in the same run +8.130 ns and +0.046 ns
 40 ns clock. Only the ``shift`` mode is constrained for test, so the capture
 cycle and the change of ``scan_en`` between shift and capture are not timed.
 
-11. Open items
+11. Revision register
+=====================
+
+Software reads the revision of the block from the read-only register ``ID``
+at offset 0x4C of the AXI4-Lite map (interface description, section 2).
+Release 1.2 reads 0x0FE0_1200. The upper half is the block code 0x0FE0 and
+the next byte the release of the base layers, 0x12 for release 1.2, both
+constants of the register block. The low byte is the metal revision, which
+reads 0x00 in release 1.2 and counts the metal-only revisions made on these
+base layers. A write to ``ID`` returns SLVERR and changes nothing.
+
+Each bit of the metal revision comes from a pair of tie cells, one tie-high
+and one tie-low, that stand side by side beside the register block's read
+multiplexer (``u_axil_regs.u_revision.g_bit[i].u_high`` and ``.u_low``).
+The bit's net is joined to one of them, and the net runs on Metal1 and
+Metal2 only, so that a revision changes the bit by moving that short net to
+the other tie on the same two layers. The following table gives the wiring
+of release 1.2, as ``make revision-report`` reads it from the routed top.
+
+====  =====  =========================  ==============  ==============
+Bit   Value  Tie joined                 Layers          Reader
+====  =====  =========================  ==============  ==============
+0-7   0      ``g_bit[i].u_low``         Metal1, Metal2  one input of the read multiplexer
+====  =====  =========================  ==============  ==============
+
+12. Spare cells and metal-only changes
+======================================
+
+Both levels carry clusters of spare cells on their base layers, so that a
+functional fix found after the base masks are made needs new metal masks
+only. A cluster holds two-input NAND and NOR gates, inverters, an AND-OR and
+an OR-AND-invert gate, two two-input multiplexers, an exclusive OR, a
+buffer, two delay cells and one scan flip-flop with asynchronous reset, with
+its own tie cells. The gate inputs and the flop's D are tied low and its
+reset high, and the outputs are open. The spare flops are scan flops on the
+clock tree of the logic around them and are stitched into the scan chains
+of that clock, so that a flop taken by a change keeps both. A change that
+needs a register with an enable takes a spare flop and a multiplexer, since
+no clock gate can join the tree in metal. A small cluster with delay cells
+and a flop stands inside each macro channel of the tile, because a fix at a
+macro input needs the input's hold delay close to the pin.
+
+The following table gives the clusters of release 1.2 by level and clock.
+
+=================  ================  =========  ===========  ============================================
+Level              Clock             Clusters   Spare area   Regions, in the order of the data flow
+=================  ================  =========  ===========  ============================================
+``ofe_tile``       ``core_clk``      16         4,064 um2    port registers and queues (3), slice writer
+                                                             (2), fetcher (4), Hamming array (4),
+                                                             selector (1), statistics (2)
+``ofe_tile``       ``core_clk``      9          1,404 um2    three in each macro channel fence
+``yacuiba_ofe``    ``sensor_clk``    2          508 um2      event link, FIFO write side
+``yacuiba_ofe``    ``core_clk``      11         2,794 um2    dispatcher (3), rotation controller (2),
+                                                             merge (3), register block and counters (3)
+``yacuiba_ofe``    ``axil_clk``      3          762 um2      register block (3)
+=================  ================  =========  ===========  ============================================
+
+The maps below show the clusters of each level (``make spare-pictures``).
+``make spare-report`` gives the mix, the reach from every register to the
+nearest spare flop of its clock and from each macro pin to its channel's
+spares, and the reset-tree nets with room under the fanout limit of 8 that
+each spare flop joins when a change takes it.
+
+.. image:: images/ofe_tile_spares.png
+   :width: 480
+   :alt: spare clusters of the tile
+
+.. image:: images/yacuiba_ofe_spares.png
+   :width: 480
+   :alt: spare clusters of the top
+
+A metal-only change runs as its own stage (``make eco-ofe_tile`` and
+``make eco-yacuiba_ofe`` on a case under ``tests/cases/eco/``). It starts
+from the level's released ``8_fill`` database with every cell fixed,
+resynthesises the changed RTL in the spare cells' functions with clock
+gating off, maps each new gate to the nearest free spare of its function
+and clock, and cuts only the metal between a used pin and its tie. It routes
+only the changed nets, with every other net held as special wiring, and
+splices the new wiring back. Antennas are mended by layer changes, and the
+metal fill is redone only around the new wires with the clock keep-out.
+The decap cells and the Activ fill are never redone, and any added, removed
+or moved cell stops the stage. The sign-off command's ``[frozen]`` check
+with ``keep = ["base_layers"]`` then holds the changed layout to the
+release, and the routed clock check, flat timing and the fill bound are run
+again.
+
+13. Open items
 ==============
 
 The following items are open for the integration.
@@ -632,7 +721,11 @@ The following items are open for the integration.
 * The tile's LEF names its TopMetal2 fill strips in comments, not as
   obstructions (section 9).
 * The SRAM macros were checked as black boxes in DRC and LVS.
-* The top's hold cells take 9.4% of its cell area against the limit of 10%,
+* The top's hold cells take 9.6% of its cell area (9.7% without the spare
+  cells) against the limit of 10%, 0.3 points more than in release 1.1,
   and flat hold at the fast corner is met with little room.
+* A metal-only change can use only the spare cells of section 12, and a
+  register far from a cluster costs up to 679 um of wire at the top
+  (``core_clk``) and 885 um (``axil_clk``).
 * Some branches stay unreached by the bench: 6 of the block's 405, 2 of
   them in the tile (run 017). Run 010 lists them.
