@@ -51,6 +51,10 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 020  ``72e9c88``         ``ofe_tile``  sign-off       +0.21     0         +0.11     0         0    344,319 (C=4)
 020  ``72e9c88``         top           sign-off       +0.91     0         +0.08     0         0    266,100
 021  ``bf53322``         both          sign-off       +0.21     0         +0.11     0         0    344,319 (tile)
+022  ``b94f307``         ``ofe_tile``  sign-off       +0.27     0         +0.11     0         -    349,805 (C=4)
+022  ``b94f307``         top           sign-off       +0.80     0         +0.11     0         -    273,815
+023  ``f6513ac``         both          ECO, frozen    +0.80     0         +0.11     0         -    unchanged
+024  ``56c43dd``         both          sign-off       +0.27     0         +0.11     0         0    349,805 (tile)
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -79,4 +83,7 @@ Run    Record                                      Decision
 019    ``019_fill_density.rst``                    fill stage and density rules; tile SIGNOFF PASS, top two density windows short
 020    ``020_minimum_space_fill.rst``              Metal2 and Metal3 fill at the minimum space; density clean at both levels
 021    ``021_release.rst``                         release 1.1: clean make signoff, SIGNOFF PASS at both levels
+022    ``022_base_layers.rst``                     spare cells, revision ties, stage RC, dense fill, even tile tree
+023    ``023_metal_eco.rst``                       metal-only ECO stage tried on both levels
+024    ``024_release.rst``                         release 1.2: clean make signoff at both levels
 =====  ==========================================  =====================================================

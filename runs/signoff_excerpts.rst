@@ -4,8 +4,96 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================
-Sign-off report excerpts, run 021
+Sign-off report excerpts
 ==========================================
+
+1. Run 024, release 1.2
+=======================
+
+The check lines, figures and verdicts of the two whole sign-off runs that
+``make signoff`` made with the release bars in a clean clone of ``56c43dd``
+beside the lock folder (run 024), tile first and then the top, copied from
+the logs as printed. The top's run had not ended when they were taken.
+
+Tile::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 24 s
+    PASS  placement    3 of 3 items passed, 39 s
+    PASS  crossings    2 of 2 items passed, 41 s
+    PASS  antenna      1 of 1 items passed, 59 s
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  electrical   19 of 19 items passed, 103 s
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  corners      12 of 12 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 1190 s
+    PASS  rtl          6 of 6 items passed, 1204 s
+    PASS  exceptions   3 of 3 items passed, 1234 s
+    PASS  clocks       10 of 10 items passed, 1234 s
+    PASS  constrained  19 of 19 items passed, 1234 s
+    PASS  sdc          20 of 20 items passed, 1235 s
+    PASS  lvs          10 of 10 items passed, 1440 s
+    PASS  macros       7 of 7 items passed, 1493 s
+    PASS  drc          3 of 3 items passed, 1696 s
+    PASS  routing      6 of 6 items passed, 1717 s
+    PASS  bench        15 of 15 items passed, 1720 s
+    PASS  coverage     3 of 3 items passed, 2224 s
+    PASS  gatesim      24 of 24 items passed, 2302 s
+    PASS  mutants      2 of 2 items passed, 2410 s
+    PASS  power        3 of 3 items passed, 2614 s
+    PASS  ir           2 of 2 items passed, 2754 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92
+        bench_candidate_columns=4 synth_cells=16327 die_area_um2=1.5487e+06
+        core_area_um2=1.5275e+06 cell_area_um2=3.4981e+05
+        wire_length_um=1.1241e+06 power_mw=12.598 period_ns=8.51
+        setup_slack_ns=0.26808 hold_slack_ns=0.11245 timed_endpoints=13000
+        exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 15 s
+    PASS  antenna      1 of 1 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 38 s
+    PASS  crossings    5 of 5 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  parasitics   3 of 3 items passed, 154 s
+    PASS  electrical   19 of 19 items passed, 156 s
+    PASS  slack        42 of 42 items passed, 157 s
+    PASS  corners      12 of 12 items passed, 161 s
+    PASS  lvs          11 of 11 items passed, 1592 s
+    PASS  rtl          6 of 6 items passed, 1857 s
+    PASS  routing      6 of 6 items passed, 2004 s
+    PASS  bench        17 of 17 items passed, 2042 s
+    PASS  clocks       22 of 22 items passed, 2050 s
+    PASS  constrained  19 of 19 items passed, 2050 s
+    PASS  exceptions   3 of 3 items passed, 2051 s
+    PASS  sdc          24 of 24 items passed, 2051 s
+    PASS  macros       11 of 11 items passed, 2060 s
+    PASS  coverage     3 of 3 items passed, 2072 s
+    PASS  power        5 of 5 items passed, 2086 s
+    PASS  ir           2 of 2 items passed, 2330 s
+    PASS  gatesim      24 of 24 items passed, 2398 s
+
+(The run had not ended when this excerpt was taken.)
+
+2. Run 021, release 1.1
+=======================
 
 The check lines, figures and verdicts of the two whole sign-off runs that
 ``make signoff`` made with the release bars in a clean clone of ``bf53322``
