@@ -718,8 +718,6 @@ The following items are open for the integration.
 * The fill is not in the parasitic views, and its effect is bounded by
   run 024's extraction with grounded fill, at each level and flat (setup at
   most 0.116 ns flat in ``func``), not timed at sign-off.
-* The top's whole release run of release 1.2 had not ended when the
-  release was committed (run 024).
 * The tile's LEF names its TopMetal2 fill strips in comments, not as
   obstructions (section 9).
 * The SRAM macros were checked as black boxes in DRC and LVS.

@@ -17,17 +17,18 @@ recorded from that same layout (run 022), and the top's from the top before
 the antenna bridges of ``92427e5``::
 
     SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS yacuiba_ofe: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top's whole run had not ended when the release was committed. It had
-passed 26 checks and failed none after 2,400 s; its mutant, DRC and record
-checks were still running.
+Both runs passed DRC with the kit's density rules and the record check; the
+top's mutants caught 30 of 30 and 18 of 20, and its coverage read 98.7% of
+lines and 98.5% of branches.
 
 The lock check passed at both levels. The tile's run took 2,762 s and its
 rebuild 615 s; the top's rebuild took 569 s. The top's antenna check, which
 failed one net in the earlier release run of ``ededa1b`` (run 022), passed.
 
 The project's scripts, which ``make signoff`` runs after the two whole
-runs, had not started. They were run on the same layouts in the working
+runs, had not ended when this record was written. They were run on the same layouts in the working
 build (the DEF files of both levels are the same to the bit; the GDS files
 differ in their date records), each with its failing input where it has
 one, and all passed: floorplan checks of the placed and routed layouts, the
@@ -45,7 +46,7 @@ Figures
 Figure                             Run 024
 =================================  ===========================================
 Tile setup, hold (ns)              +0.268, +0.112
-Top setup, hold (ns)               +0.801, +0.107 (record run of run 022; the release run passed slack)
+Top setup, hold (ns)               +0.801, +0.107 (record of run 022, within its bars)
 Flat timing func, setup and hold   +0.788 slow, +0.102 fast
 Flat timing shift, setup and hold  +8.098 slow, +0.102 fast
 Fill as ground, worst shift        setup -0.116 ns flat ``func``, -0.074 ns

@@ -13,7 +13,7 @@ Sign-off report excerpts
 The check lines, figures and verdicts of the two whole sign-off runs that
 ``make signoff`` made with the release bars in a clean clone of ``56c43dd``
 beside the lock folder (run 024), tile first and then the top, copied from
-the logs as printed. The top's run had not ended when they were taken.
+the logs as printed.
 
 Tile::
 
@@ -89,8 +89,13 @@ Top::
     PASS  power        5 of 5 items passed, 2086 s
     PASS  ir           2 of 2 items passed, 2330 s
     PASS  gatesim      24 of 24 items passed, 2398 s
-
-(The run had not ended when this excerpt was taken.)
+    PASS  drc          3 of 3 items passed, 2999 s
+    PASS  mutants      2 of 2 items passed, 3318 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS yacuiba_ofe: 31 passed; not applicable: frozen, rebuilt, faults
 
 2. Run 021, release 1.1
 =======================
