@@ -36,8 +36,11 @@ routed clock check, scan shift and four-state reset checks of both levels,
 the spare and revision reports, the fill timing bound at each level, flat
 timing and flat fill timing on the release run's parasitics, the density
 report (1,888 s) and the strict antenna deck on the merged top GDS (0 items
-over 200, 2,355 s). The hand-off views and their checks, and the layout
-check of the top, were not run for release 1.2.
+over 200, 2,355 s). The hand-off views and their checks were not run for
+release 1.2. In the release run itself, the first 15 script steps had
+passed when this was committed, the layout checks of both levels and their
+failing inputs, flat timing and the fill bound among them; the density
+report and the steps after it were still running.
 
 Figures
 =======
