@@ -97,7 +97,9 @@ Offset   Register               Type  Fields                                  Re
 =======  =====================  ====  ======================================  =================
 0x00     ``CTRL``               RW    [0] MATCH_EN, [1] ADAPT_EN              0x0000_0001
 0x04     ``CLEAR``              W     [0] write 1 with byte 0 strobed to       reads 0
-                                      clear the status counters
+                                      clear the status counters, [1] write
+                                      1 with byte 0 strobed to clear
+                                      HIGH_WATER
 0x08     ``THRESHOLD``          RW    [15:0] rotation threshold               0x0000_0800
 0x0C     ``BOUNDS``             RW    [15:0] N_MIN, [31:16] N_MAX              0x4000_0040
 0x10     ``BAND``               RW    [9:0] DIST_LOW, [25:16] DIST_HIGH        0x0030_0010
@@ -105,7 +107,8 @@ Offset   Register               Type  Fields                                  Re
 0x14     ``CYCLE_LIMIT``        RW    [23:0] cycles, 0 for none               0x0000_0000
 0x18     ``MATCH_LIMITS``       RW    [6:0] MIN_SET, [14:8] MAX_SET,           0x000C_2805
                                       [22:16] MAX_DIST
-0x20     ``FIFO_LEVEL``         R     [9:0] events in the FIFO                0
+0x20     ``FIFO_LEVEL``         R     [9:0] events in the FIFO,               0
+                                      [31] HIGH_WATER
 0x24     ``EVENT_COUNT``        R     events dispatched                       0
 0x28     ``DROP_COUNT``         R     events outside the sensor               0
 0x2C     ``MATCH_COUNT``        R     stream words sent                       0
@@ -117,8 +120,8 @@ Offset   Register               Type  Fields                                  Re
 0x44     ``TILE_MATCHES_01``    R     [10:0] tile 0, [26:16] tile 1,          0
                                       matches of the last slice
 0x48     ``TILE_MATCHES_23``    R     [10:0] tile 2, [26:16] tile 3           0
-0x4C     ``ID``                 R     [7:0] METAL, [15:8] MAJOR,              0x0FE0_1200
-                                      [31:16] BLOCK                           (release 1.2)
+0x4C     ``ID``                 R     [7:0] METAL, [15:8] MAJOR,              0x0FE0_1201
+                                      [31:16] BLOCK                           (release 1.3)
 =======  =====================  ====  ======================================  =================
 
 The counters at 0x24 to 0x38 are 32 bits wide and wrap. ``UNQUALIFIED_COUNT``
@@ -129,10 +132,31 @@ matches. The status registers read 0 while the core domain is in reset. The
 counters at 0x24 to 0x38 are cleared by ``CLEAR`` and by the core reset.
 Status is sampled at the ``axil_clk`` edge that takes the read address.
 
+HIGH_WATER is a sticky flag of the FIFO's read side, on ``core_clk``. It is
+set one ``core_clk`` cycle after any cycle in which the level, as
+``FIFO_LEVEL[9:0]`` gives it, is 384 or more, and stays set when the level
+falls again, so software can tell whether a burst came near to filling the
+FIFO between two reads. A level of 383 never sets it. It is cleared by a
+write of 1 to ``CLEAR[1]`` and by the core reset, and by nothing else:
+``CLEAR[0]``, a sensor reset and the FIFO's reset handshake leave it as it
+is (during the handshake the level reads 0). A write to ``CLEAR`` is held
+for one ``axil_clk`` cycle, which is two ``core_clk`` cycles, and the flag
+reads 0 at the end of both. The core reset clears the flag in the same
+``core_clk`` cycle as the level, so a read never returns the flag of before
+the reset with the level of after it, or the reverse.
+
+Software reads the flag and then clears it with ``CLEAR`` = 0x2, leaving
+the counters. A burst that reaches 384 words between the read and the clear
+is lost only if it is over before the clear, since a level still at 384 or
+more sets the flag again one ``core_clk`` cycle after the clear ends.
+
 ``ID`` identifies the engine and its revision. BLOCK is the engine's fixed
 code, MAJOR the release of the base layers in two BCD digits, and METAL the
 metal revision, which is read from tie cells and can be changed by a revision
-of Metal1 and Metal2 alone. ``ID`` does not depend on any reset.
+of Metal1 and Metal2 alone. ``ID`` does not depend on any reset. Release 1.3
+is metal revision 1 on the base layers of release 1.2, so it reads
+0x0FE0_1201, and HIGH_WATER with ``CLEAR[1]`` is present exactly when METAL
+is 1 or more with MAJOR 0x12.
 
 3. Tile ports
 =============
@@ -190,8 +214,25 @@ AXI4-Lite write and read of ``ID``                         The write gets SLVERR
                                                            value with OKAY.
 AXI4-Lite write address without write data, or the         Nothing is taken until both are valid.
 reverse
-``CLEAR`` and a counter increment in either of its two     The clear wins, and the counter reads 0
-``core_clk`` cycles                                        afterwards.
+``CLEAR[0]`` and a counter increment in either of its      The clear wins, and the counter reads 0
+two ``core_clk`` cycles                                    afterwards. HIGH_WATER is unchanged.
+``CLEAR[1]`` alone                                         HIGH_WATER is cleared and the counters
+                                                           keep counting.
+``CLEAR[0]`` and ``CLEAR[1]`` in one write                 Both the counters and HIGH_WATER are
+                                                           cleared.
+``CLEAR[1]`` and a level of 384 or more in either of its   The clear wins, and HIGH_WATER reads 0 at
+two ``core_clk`` cycles                                    the end of both. It is set again one
+                                                           cycle after the clear if the level is
+                                                           still 384 or more then.
+Read of ``FIFO_LEVEL`` and a write of ``CLEAR[1]``         A read in the cycle of the write returns
+                                                           HIGH_WATER from before the clear. A read
+                                                           in the next ``axil_clk`` cycle returns 0
+                                                           in bit 31.
+Read of ``FIFO_LEVEL`` and the core reset                  A read while the core domain is in
+                                                           reset returns 0. A read in the cycle in
+                                                           which the reset clears the domain returns
+                                                           the whole word from before it, and the
+                                                           next read returns 0.
 Write of ``THRESHOLD`` and an update of N                  The write wins.
 Write of ``CTRL``, ``MATCH_LIMITS`` while a match runs     The tiles see the new value two
                                                            ``core_clk`` cycles after the write; a

@@ -546,6 +546,23 @@ two ``core_clk`` cycles, and wins over an increment in either. The registers,
 their reset values and the outcome of every collision are given in the
 interface description.
 
+From release 1.3, ``FIFO_LEVEL[31]`` is a sticky flag, HIGH_WATER, in the
+status block on ``core_clk``. Its next value is
+
+    HIGH_WATER' = core_reset_n & ~clear_high_water & (HIGH_WATER | level[9] | level[8] & level[7])
+
+where ``level`` is the read side's registered level and ``core_reset_n`` the
+output of the core domain's reset synchronizer, so the flag is set one cycle
+after the level reaches 384 (three quarters of the FIFO) and is cleared
+through its data input in the cycle in which the reset clears the level.
+``clear_high_water`` is an ``axil_clk`` register loaded with bit 1 of a write
+to ``CLEAR`` with byte 0 strobed, beside the counter clear of bit 0, so it
+too lasts two ``core_clk`` cycles and wins over a set in either. Bit 0 does
+not clear the flag and bit 1 does not clear the counters, so software can
+re-arm the flag without losing the counts. The flag has no reset pin and no
+clock gate, since it is carried in metal on a spare flop of the release 1.2
+base layers.
+
 The last register, ``ID`` at 0x4C, is read-only and identifies the engine and
 its revision with the fields of the following table. A write to it returns
 SLVERR and changes nothing, as for every read-only register.
@@ -555,7 +572,8 @@ Bits     Field    Meaning
 =======  =======  ==========================================================
 31:16    BLOCK    block code of the engine, 0x0FE0
 15:8     MAJOR    release of the base layers, two BCD digits (0x12 for 1.2)
-7:0      METAL    metal revision, 0 with the first metal layers of a release
+7:0      METAL    metal revision, 0 with the first metal layers of a release,
+                  1 in release 1.3
 =======  =======  ==========================================================
 
 BLOCK and MAJOR are constants of the register block. METAL comes from the

@@ -41,9 +41,11 @@ module top_axil_regs (
     output logic [6:0]       max_set,
     output logic [6:0]       max_distance,
     output logic             clear,
+    output logic             clear_high_water,
 
     // status, core clock
     input  logic [9:0]       fifo_level,
+    input  logic             high_water,
     input  logic [5:0][31:0] counters,
     input  logic [15:0]      threshold_now,
     input  logic [9:0]       mean_distance,
@@ -75,10 +77,10 @@ module top_axil_regs (
     localparam logic [5:0] TILE_MATCHES_23   = 6'h12;
     localparam logic [5:0] ID                = 6'h13;
 
-    // ID fields, release 1.2
+    // ID fields: the base layers of release 1.2, metal revision 1 (release 1.3)
     localparam logic [15:0] ID_BLOCK = 16'h0FE0;
     localparam logic [7:0]  ID_MAJOR = 8'h12;
-    localparam logic [7:0]  ID_METAL = 8'h00;
+    localparam logic [7:0]  ID_METAL = 8'h01;
 
     localparam logic [1:0] OKAY   = 2'd0;
     localparam logic [1:0] SLVERR = 2'd2;
@@ -244,10 +246,12 @@ module top_axil_regs (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge axil_clk) begin
-        clear           <= axil_reset_n & write_now & (write_index == CLEAR)
-                         & s_axil_wstrb[0] & s_axil_wdata[0];
-        threshold_write <= axil_reset_n & write_now & (write_index == THRESHOLD)
-                         & (|s_axil_wstrb[1:0]);
+        clear            <= axil_reset_n & write_now & (write_index == CLEAR)
+                          & s_axil_wstrb[0] & s_axil_wdata[0];
+        clear_high_water <= axil_reset_n & write_now & (write_index == CLEAR)
+                          & s_axil_wstrb[0] & s_axil_wdata[1];
+        threshold_write  <= axil_reset_n & write_now & (write_index == THRESHOLD)
+                          & (|s_axil_wstrb[1:0]);
     end
 
     // ------------------------------------------------------------------------
@@ -284,7 +288,7 @@ module top_axil_regs (
             BAND:              read_word = config_word[4];
             CYCLE_LIMIT:       read_word = config_word[5];
             MATCH_LIMITS:      read_word = config_word[6];
-            FIFO_LEVEL:        read_word = {22'd0, fifo_level};
+            FIFO_LEVEL:        read_word = {high_water, 21'd0, fifo_level};
             EVENT_COUNT:       read_word = counters[0];
             DROP_COUNT:        read_word = counters[1];
             MATCH_COUNT:       read_word = counters[2];

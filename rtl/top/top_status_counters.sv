@@ -8,6 +8,8 @@ module top_status_counters (
     input  logic             core_reset_n,
     input  logic             scan_en,
     input  logic             clear,
+    input  logic             clear_high_water,
+    input  logic [9:0]       fifo_level,
 
     // increments
     input  logic             event_pulse,
@@ -18,8 +20,32 @@ module top_status_counters (
     input  logic             rotation_pulse,
 
     // counters: event, drop, match, unqualified, abandon, rotation
-    output logic [5:0][31:0] counters
+    output logic [5:0][31:0] counters,
+    output logic             high_water
 );
+
+    // ------------------------------------------------------------------------
+    // High-water flag (release 1.3)
+    // ------------------------------------------------------------------------
+
+    // Sticky: set in any cycle in which the read side's registered level is
+    // at least 384 words (three quarters of 512), cleared by its own clear
+    // strobe and by the core reset. Both clears win over a set and act
+    // through the data input, in the cycle in which the reset clears the
+    // level, so a read never returns a partly cleared word. The register has
+    // no enable and no reset pin, since it is carried in metal on a spare
+    // flop whose reset pin stays on its tie.
+    logic level_high;
+
+    assign level_high = fifo_level[9] | (fifo_level[8] & fifo_level[7]);
+
+    always_ff @(posedge core_clk) begin
+        high_water <= core_reset_n & ~clear_high_water & (high_water | level_high);
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
 
     logic [5:0] active;
 

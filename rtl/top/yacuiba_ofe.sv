@@ -164,50 +164,54 @@ module yacuiba_ofe (
     logic [6:0]       max_set;
     logic [6:0]       max_distance;
     logic             clear;
+    logic             clear_high_water;
+    logic             high_water;
     logic [5:0][31:0] counters;
     logic [15:0]      threshold_now;
     logic [9:0]       mean_distance;
     logic [3:0][10:0] tile_matches;
 
     top_axil_regs u_axil_regs (
-        .axil_clk        (axil_clk),
-        .axil_reset_n    (axil_reset_n),
-        .scan_en         (scan_en),
-        .s_axil_awaddr   (s_axil_awaddr),
-        .s_axil_awvalid  (s_axil_awvalid),
-        .s_axil_awready  (s_axil_awready),
-        .s_axil_wdata    (s_axil_wdata),
-        .s_axil_wstrb    (s_axil_wstrb),
-        .s_axil_wvalid   (s_axil_wvalid),
-        .s_axil_wready   (s_axil_wready),
-        .s_axil_bresp    (s_axil_bresp),
-        .s_axil_bvalid   (s_axil_bvalid),
-        .s_axil_bready   (s_axil_bready),
-        .s_axil_araddr   (s_axil_araddr),
-        .s_axil_arvalid  (s_axil_arvalid),
-        .s_axil_arready  (s_axil_arready),
-        .s_axil_rdata    (s_axil_rdata),
-        .s_axil_rresp    (s_axil_rresp),
-        .s_axil_rvalid   (s_axil_rvalid),
-        .s_axil_rready   (s_axil_rready),
-        .match_enable    (match_enable),
-        .adapt_enable    (adapt_enable),
-        .threshold       (threshold),
-        .threshold_write (threshold_write),
-        .n_min           (n_min),
-        .n_max           (n_max),
-        .distance_low    (distance_low),
-        .distance_high   (distance_high),
-        .cycle_limit     (cycle_limit),
-        .min_set         (min_set),
-        .max_set         (max_set),
-        .max_distance    (max_distance),
-        .clear           (clear),
-        .fifo_level      (fifo_level),
-        .counters        (counters),
-        .threshold_now   (threshold_now),
-        .mean_distance   (mean_distance),
-        .tile_matches    (tile_matches)
+        .axil_clk         (axil_clk),
+        .axil_reset_n     (axil_reset_n),
+        .scan_en          (scan_en),
+        .s_axil_awaddr    (s_axil_awaddr),
+        .s_axil_awvalid   (s_axil_awvalid),
+        .s_axil_awready   (s_axil_awready),
+        .s_axil_wdata     (s_axil_wdata),
+        .s_axil_wstrb     (s_axil_wstrb),
+        .s_axil_wvalid    (s_axil_wvalid),
+        .s_axil_wready    (s_axil_wready),
+        .s_axil_bresp     (s_axil_bresp),
+        .s_axil_bvalid    (s_axil_bvalid),
+        .s_axil_bready    (s_axil_bready),
+        .s_axil_araddr    (s_axil_araddr),
+        .s_axil_arvalid   (s_axil_arvalid),
+        .s_axil_arready   (s_axil_arready),
+        .s_axil_rdata     (s_axil_rdata),
+        .s_axil_rresp     (s_axil_rresp),
+        .s_axil_rvalid    (s_axil_rvalid),
+        .s_axil_rready    (s_axil_rready),
+        .match_enable     (match_enable),
+        .adapt_enable     (adapt_enable),
+        .threshold        (threshold),
+        .threshold_write  (threshold_write),
+        .n_min            (n_min),
+        .n_max            (n_max),
+        .distance_low     (distance_low),
+        .distance_high    (distance_high),
+        .cycle_limit      (cycle_limit),
+        .min_set          (min_set),
+        .max_set          (max_set),
+        .max_distance     (max_distance),
+        .clear            (clear),
+        .clear_high_water (clear_high_water),
+        .fifo_level       (fifo_level),
+        .high_water       (high_water),
+        .counters         (counters),
+        .threshold_now    (threshold_now),
+        .mean_distance    (mean_distance),
+        .tile_matches     (tile_matches)
     );
 
     // ------------------------------------------------------------------------
@@ -279,13 +283,16 @@ module yacuiba_ofe (
         .core_reset_n          (core_reset_n),
         .scan_en               (scan_en),
         .clear                 (clear),
+        .clear_high_water      (clear_high_water),
+        .fifo_level            (fifo_level),
         .event_pulse           (event_pulse),
         .drop_pulse            (drop_pulse),
         .match_pulse           (match_pulse),
         .unqualified_increment (unqualified_increment),
         .abandon_pulse         (abandon_pulse),
         .rotation_pulse        (rotation_pulse),
-        .counters              (counters)
+        .counters              (counters),
+        .high_water            (high_water)
     );
 
     // ------------------------------------------------------------------------
