@@ -43,8 +43,14 @@ TILE_MATCHES_01 = 0x44
 TILE_MATCHES_23 = 0x48
 ID = 0x4C
 
-# BLOCK 0x0FE0, MAJOR 0x12 (release 1.2 of the base layers), METAL 0x00
-ID_VALUE = 0x0FE0_1200
+# BLOCK 0x0FE0, MAJOR 0x12 (release 1.2 of the base layers), METAL 0x01
+ID_VALUE = 0x0FE0_1201
+
+# CLEAR bits, and the FIFO level that sets HIGH_WATER (FIFO_LEVEL bit 31)
+CLEAR_COUNTERS = 0x1
+CLEAR_HIGH_WATER = 0x2
+HIGH_WATER_LEVEL = 384
+HIGH_WATER_BIT = 31
 
 CONFIG_RESET = {
     CTRL:         0x0000_0001,
@@ -350,9 +356,13 @@ class Engine:
     def write(self, address, data, strobe=0xF):
         address &= 0xFC
         if address == CLEAR:
-            if strobe & 1 and data & 1:
+            if strobe & 1 and data & CLEAR_COUNTERS:
                 for counter in COUNTERS:
                     self.counters[counter] = 0
+            # A level still at 384 or more sets the flag again after the clear.
+            if strobe & 1 and data & CLEAR_HIGH_WATER:
+                self.high_water = False
+                self.fifo(self.fifo_level)
             return
         if address not in self.config:
             return
@@ -378,7 +388,19 @@ class Engine:
         self.mean = 0
         self.tile_matches = [0, 0, 0, 0]
         self.counters = {counter: 0 for counter in COUNTERS}
+        self.fifo_level = 0
+        self.high_water = False
         self.history = []
+
+    def sensor_reset(self):
+        """The reset handshake empties the FIFO and leaves HIGH_WATER."""
+        self.fifo_level = 0
+
+    def fifo(self, level):
+        """Level of the FIFO as its read side sees it."""
+        self.fifo_level = level
+        if level >= HIGH_WATER_LEVEL:
+            self.high_water = True
 
     @property
     def current_n(self):
@@ -390,6 +412,8 @@ class Engine:
             return self.config[address]
         if address in self.counters:
             return self.counters[address] & 0xFFFF_FFFF
+        if address == FIFO_LEVEL:
+            return (int(self.high_water) << HIGH_WATER_BIT) | self.fifo_level
         if address == THRESHOLD_NOW:
             return self.current_n
         if address == MEAN_DISTANCE:

@@ -31,8 +31,13 @@ module yacuiba_ofe_tb;
     localparam logic [7:0] TILE_MATCHES_23   = 8'h48;
     localparam logic [7:0] ID                = 8'h4C;
 
-    // BLOCK 0x0FE0, MAJOR 0x12, METAL 0x00
-    localparam logic [31:0] ID_VALUE = 32'h0FE0_1200;
+    // BLOCK 0x0FE0, MAJOR 0x12, METAL 0x01
+    localparam logic [31:0] ID_VALUE = 32'h0FE0_1201;
+
+    // CLEAR bits and the FIFO level that sets HIGH_WATER
+    localparam logic [31:0] CLEAR_COUNTERS   = 32'h0000_0001;
+    localparam logic [31:0] CLEAR_HIGH_WATER = 32'h0000_0002;
+    localparam int          HIGH_WATER_LEVEL = 384;
 
     localparam logic [1:0] OKAY   = 2'd0;
     localparam logic [1:0] SLVERR = 2'd2;
@@ -707,8 +712,11 @@ module yacuiba_ofe_tb;
         logic [31:0] level;
         wait (full_seen);
         read_register(FIFO_LEVEL, level);
-        $display("FIFO level %0d with ev_ready low", level);
-        if (level > 512 || level < 496) fail($sformatf("FIFO level %0d when the FIFO is full", level));
+        $display("FIFO level %0d with ev_ready low, HIGH_WATER %0d", level[9:0], level[31]);
+        if (level[9:0] > 512 || level[9:0] < 496)
+            fail($sformatf("FIFO level %0d when the FIFO is full", level[9:0]));
+        if (level[31] !== 1'b1) fail("HIGH_WATER clear with the FIFO full");
+        if (level[30:10] !== '0) fail($sformatf("FIFO_LEVEL reads 0x%08h, unused bits set", level));
     endtask
 
     // ------------------------------------------------------------------------
@@ -747,9 +755,10 @@ module yacuiba_ofe_tb;
         do begin
             repeat (16) @(posedge core_clk);
             read_register(FIFO_LEVEL, level);
+            if (level[30:10] !== '0) fail($sformatf("FIFO_LEVEL reads 0x%08h, unused bits set", level));
             polls++;
-        end while (level != 0 && polls < 20000);
-        if (level != 0) fail("FIFO does not drain");
+        end while (level[9:0] != 0 && polls < 20000);
+        if (level[9:0] != 0) fail("FIFO does not drain");
         repeat (cycles) @(posedge core_clk);
         while ($realtime - last_word_time < cycles * core_period) @(posedge core_clk);
     endtask
@@ -1046,7 +1055,7 @@ module yacuiba_ofe_tb;
         phase = "ID";
         check_register(ID, ID_VALUE);
         axil_write(ID, ~ID_VALUE, 4'hF, response);
-        expect_response("write of 0xF01FEDFF to ID", response, SLVERR);
+        expect_response($sformatf("write of 0x%08h to ID", ~ID_VALUE), response, SLVERR);
         axil_write(ID, 32'h0000_0003, 4'b0001, response);
         expect_response("write to byte 0 of ID", response, SLVERR);
         check_register(ID, ID_VALUE);
@@ -1257,7 +1266,7 @@ module yacuiba_ofe_tb;
             repeat (300 + $urandom_range(0, 200)) @(posedge core_clk);
             ready_override = READY_RANDOM;
             repeat ($urandom_range(0, 12)) @(posedge core_clk);
-            write_register(CLEAR, 32'h1);
+            write_register(CLEAR, CLEAR_COUNTERS);
             clear_cycle[trial] = axil_write_cycle;
             repeat ($urandom_range(2, 30)) @(posedge core_clk);
             read_register(MATCH_COUNT, value[trial]);
@@ -1310,7 +1319,7 @@ module yacuiba_ofe_tb;
         phase = "clear and count";
         check_words = 1'b0;
         settle(1500);
-        write_register(CLEAR, 32'h1);
+        write_register(CLEAR, CLEAR_COUNTERS);
         check_register(EVENT_COUNT, 32'd0);
         check_register(DROP_COUNT, 32'd0);
         check_register(MATCH_COUNT, 32'd0);
@@ -1335,7 +1344,7 @@ module yacuiba_ofe_tb;
         check_register(DROP_COUNT, 32'd20);
         check_register(THRESHOLD, 32'h0000_FFFF);
         check_register(ID, ID_VALUE);
-        axil_write(CLEAR, 32'h1, 4'b1110, response);
+        axil_write(CLEAR, CLEAR_COUNTERS, 4'b1110, response);
         expect_response("CLEAR without byte 0", response, OKAY);
         check_register(EVENT_COUNT, 32'd300);
         read_register(MATCH_COUNT, data);
@@ -1621,6 +1630,397 @@ module yacuiba_ofe_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // High-water run
+    // ------------------------------------------------------------------------
+
+    int          level_stamp  = 0;
+    logic [31:0] level_reads [$];
+    longint      level_cycles [$];
+    bit          level_stop   = 1'b0;
+
+    function automatic logic [31:0] level_word(input bit flag, input int level);
+        return {flag, 21'd0, 10'(level)};
+    endfunction
+
+    task automatic send_level_events(input int count);
+        for (int index = 0; index < count; index++) begin
+            send_event({9'(8 + (level_stamp * 37) % 304), 8'(8 + (level_stamp * 23) % 224), 1'b0,
+                        14'(level_stamp)}, 0);
+            level_stamp++;
+        end
+    endtask
+
+    task automatic send_dropped_events(input int count);
+        for (int index = 0; index < count; index++) begin
+            send_event({9'(330 + index), 8'(12), 1'b0, 14'(level_stamp)}, 0);
+            level_stamp++;
+        end
+    endtask
+
+    // With N at 1 the dispatcher takes one event a rotation, and rotations
+    // are at least 1,024 cycles apart, so the FIFO keeps what the link sends.
+    task automatic hold_fifo();
+        write_register(THRESHOLD, 32'd1);
+    endtask
+
+    task automatic drain_fifo();
+        write_register(THRESHOLD, 32'h0000_FFFF);
+        settle(1200);
+    endtask
+
+    task automatic read_level(output logic [31:0] word);
+        read_register(FIFO_LEVEL, word);
+        if (word[30:10] !== '0) fail($sformatf("FIFO_LEVEL reads 0x%08h, unused bits set", word));
+    endtask
+
+    task automatic check_level(input bit flag, input int level, input string what);
+        logic [31:0] word;
+        read_level(word);
+        if (word !== level_word(flag, level))
+            fail($sformatf("%s: FIFO_LEVEL reads level %0d with HIGH_WATER %0d, expected %0d with %0d", what,
+                           word[9:0], word[31], level, flag));
+    endtask
+
+    // The level falls by one at a dispatch, and the next dispatch is a
+    // rotation later.
+    task automatic wait_level_fall(output logic [31:0] word);
+        logic [31:0] previous;
+        int polls;
+        read_level(previous);
+        polls = 0;
+        forever begin
+            read_level(word);
+            polls++;
+            if (word[9:0] < previous[9:0] || polls >= 600) break;
+            previous = word;
+        end
+        if (word[9:0] >= previous[9:0]) fail("FIFO level does not fall with one event dispatched a rotation");
+    endtask
+
+    task automatic step_level(input int level, input bit flag);
+        send_level_events(1);
+        repeat (12) @(posedge core_clk);
+        check_level(flag, level, $sformatf("one event more, level %0d", level));
+    endtask
+
+    // A CLEAR write and a FIFO_LEVEL read presented lag axil_clk cycles
+    // apart; distance is the number of axil_clk cycles from the edge that
+    // takes the write to the edge that takes the read.
+    task automatic clear_against_read(input logic [31:0] data, input logic [3:0] strobe, input int lag,
+                                      output logic [31:0] word, output int distance);
+        bit      write_taken;
+        bit      read_taken;
+        bit      response_seen;
+        bit      data_seen;
+        realtime write_edge;
+        realtime read_edge;
+        int      cycles;
+        axil_acquire();
+        @(posedge axil_clk);
+        #1;
+        s_axil_awaddr  = CLEAR;
+        s_axil_wdata   = data;
+        s_axil_wstrb   = strobe;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid  = 1'b1;
+        s_axil_araddr  = FIFO_LEVEL;
+        s_axil_arvalid = lag == 0;
+        write_taken   = 1'b0;
+        read_taken    = 1'b0;
+        response_seen = 1'b0;
+        data_seen     = 1'b0;
+        cycles = 0;
+        while (!(response_seen && data_seen) && cycles < 100) begin
+            @(posedge axil_clk);
+            cycles++;
+            if (write_taken && !response_seen && seen_bvalid === 1'b1) begin
+                response_seen = 1'b1;
+                expect_response("CLEAR write", seen_bresp, OKAY);
+            end
+            if (read_taken && !data_seen && seen_rvalid === 1'b1) begin
+                data_seen = 1'b1;
+                word = seen_rdata;
+                expect_response("FIFO_LEVEL read", seen_rresp, OKAY);
+            end
+            if (!write_taken && seen_awready === 1'b1 && seen_wready === 1'b1) begin
+                write_taken = 1'b1;
+                write_edge  = $realtime;
+            end
+            if (!read_taken && seen_arready === 1'b1) begin
+                read_taken = 1'b1;
+                read_edge  = $realtime;
+            end
+            #1;
+            if (write_taken) begin
+                s_axil_awvalid = 1'b0;
+                s_axil_wvalid  = 1'b0;
+            end
+            s_axil_arvalid = !read_taken && cycles >= lag;
+        end
+        if (!(response_seen && data_seen)) fail("CLEAR write or FIFO_LEVEL read not completed");
+        repeat (2) @(posedge axil_clk);
+        axil_release();
+        distance = int'($floor((read_edge - write_edge) / (2.0 * core_period) + 0.5));
+    endtask
+
+    // Outcome of a read against a CLEAR write, from the interface's
+    // collision table: the old flag in the write's cycle, 0 in the next one
+    // if the write clears it, and afterwards the flag set again by a high
+    // level.
+    int clear_distances [4];
+
+    task automatic clear_trial(input logic [31:0] data, input logic [3:0] strobe, input int lag);
+        logic [31:0] earlier;
+        logic [31:0] word;
+        int          distance;
+        bit          clears;
+        bit          high;
+        bit          expected_flag;
+        read_level(earlier);
+        clear_against_read(data, strobe, lag, word, distance);
+        clears = data[1] && strobe[0];
+        high   = int'(earlier[9:0]) >= HIGH_WATER_LEVEL;
+        if (distance <= 0)      expected_flag = earlier[31];
+        else if (!clears)       expected_flag = earlier[31];
+        else if (distance == 1) expected_flag = 1'b0;
+        else                    expected_flag = high;
+        if (distance >= 0 && distance < 4) clear_distances[distance]++;
+        $display("CLEAR 0x%08h strobe %4b, FIFO_LEVEL read %0d cycles after it: 0x%08h", data, strobe,
+                 distance, word);
+        if (word[31] !== expected_flag)
+            fail($sformatf("CLEAR 0x%08h strobe %4b with a read %0d axil_clk cycles later: HIGH_WATER %0d, expected %0d",
+                           data, strobe, distance, word[31], expected_flag));
+        if (word[30:10] !== '0 || word[9:0] > earlier[9:0] || word[9:0] + 10'd1 < earlier[9:0])
+            fail($sformatf("CLEAR 0x%08h against a read: FIFO_LEVEL 0x%08h, level was %0d", data, word,
+                           earlier[9:0]));
+    endtask
+
+    // Back-to-back reads of FIFO_LEVEL until level_stop
+    task automatic stream_level_reads();
+        logic [31:0] word;
+        level_reads.delete();
+        level_cycles.delete();
+        while (!level_stop) begin
+            read_register(FIFO_LEVEL, word);
+            level_reads.push_back(word);
+            level_cycles.push_back(axil_address_cycle);
+        end
+    endtask
+
+    function automatic bit old_level_word(input logic [31:0] word, input logic [31:0] earlier);
+        return word[31] === earlier[31] && word[30:10] === '0 && word[9:0] <= earlier[9:0]
+               && word[9:0] + 10'd1 >= earlier[9:0];
+    endfunction
+
+    task automatic test_high_water();
+        logic [31:0] word;
+        logic [31:0] earlier;
+        logic [31:0] value;
+        logic [1:0]  response;
+        int          level;
+        int          distance;
+        int          edges;
+        bit          emptied;
+        int          clearing_reads;
+        int          cleared_reads;
+        longint      fall_cycle;
+
+        reset_all();
+        check_words = 1'b0;
+
+        phase = "after reset";
+        check_register(ID, ID_VALUE);
+        check_level(1'b0, 0, "after reset");
+
+        // 383 never sets the flag, 384 does, and it stays when the level falls
+        phase = "boundary";
+        hold_fifo();
+        send_level_events(HIGH_WATER_LEVEL - 6);
+        wait_level_fall(word);
+        level = int'(word[9:0]);
+        if (word[31] !== 1'b0) fail($sformatf("HIGH_WATER set at level %0d", level));
+        if (level >= HIGH_WATER_LEVEL - 1) fail($sformatf("level %0d too high to step to the boundary", level));
+        $display("boundary: level %0d after a dispatch, stepped one event at a time", level);
+        while (level < HIGH_WATER_LEVEL - 1) begin
+            level++;
+            step_level(level, 1'b0);
+        end
+        repeat (40) @(posedge core_clk);
+        check_level(1'b0, HIGH_WATER_LEVEL - 1, "level held at 383");
+        step_level(HIGH_WATER_LEVEL, 1'b1);
+        repeat (40) @(posedge core_clk);
+        check_level(1'b1, HIGH_WATER_LEVEL, "level held at 384");
+        wait_level_fall(word);
+        if (word !== level_word(1'b1, HIGH_WATER_LEVEL - 1))
+            fail($sformatf("FIFO_LEVEL 0x%08h after the level fell from 384", word));
+
+        // The handshake empties the FIFO and leaves the flag.
+        phase = "sensor reset alone";
+        read_level(earlier);
+        level_stop = 1'b0;
+        fork
+            stream_level_reads();
+            begin
+                assert_sensor_reset(24);
+                wait_event_link_ready(200);
+                repeat (20) @(posedge core_clk);
+                level_stop = 1'b1;
+            end
+        join
+        emptied = 1'b0;
+        foreach (level_reads[i]) begin
+            if (level_reads[i] === level_word(1'b1, 0)) begin
+                emptied = 1'b1;
+            end else if (emptied || !old_level_word(level_reads[i], earlier)) begin
+                fail($sformatf("FIFO_LEVEL 0x%08h during the sensor reset, before it 0x%08h", level_reads[i],
+                               earlier));
+            end
+        end
+        if (!emptied) fail("FIFO_LEVEL never read 0x80000000 across the sensor reset");
+        check_level(1'b1, 0, "after the sensor reset");
+
+        phase = "CLEAR[0] alone";
+        drain_fifo();
+        check_level(1'b1, 0, "after writes of THRESHOLD");
+        read_register(EVENT_COUNT, value);
+        if (value == 0) fail("no events counted before CLEAR[0]");
+        read_register(ROTATION_COUNT, value);
+        if (value == 0) fail("no rotations counted before CLEAR[0]");
+        write_register(CLEAR, CLEAR_COUNTERS);
+        check_level(1'b1, 0, "after CLEAR = 0x1");
+        check_register(EVENT_COUNT, 32'd0);
+        check_register(ROTATION_COUNT, 32'd0);
+
+        phase = "CLEAR[1] without byte 0";
+        axil_write(CLEAR, 32'h0202_0202, 4'b1110, response);
+        expect_response("CLEAR = 0x02020202 without byte 0", response, OKAY);
+        check_level(1'b1, 0, "after CLEAR = 0x02020202 without byte 0");
+        axil_write(CLEAR, CLEAR_HIGH_WATER, 4'b0000, response);
+        expect_response("CLEAR = 0x2 without strobes", response, OKAY);
+        check_level(1'b1, 0, "after CLEAR = 0x2 without strobes");
+        axil_write(ID, CLEAR_HIGH_WATER, 4'hF, response);
+        expect_response("write of 0x2 to ID", response, SLVERR);
+        axil_write(FIFO_LEVEL, 32'hFFFF_FFFF, 4'hF, response);
+        expect_response("write to FIFO_LEVEL", response, SLVERR);
+        axil_write(8'h1C, CLEAR_HIGH_WATER, 4'hF, response);
+        expect_response("write of 0x2 to 0x1C", response, DECERR);
+        check_level(1'b1, 0, "after writes of 0x2 elsewhere");
+
+        phase = "axil reset alone";
+        assert_axil_reset(8);
+        check_reset_values();
+        check_level(1'b1, 0, "after the axil reset");
+
+        phase = "CLEAR[1] alone";
+        send_level_events(10);
+        send_dropped_events(2);
+        settle(200);
+        check_register(EVENT_COUNT, 32'd10);
+        check_register(DROP_COUNT, 32'd2);
+        axil_write(CLEAR, CLEAR_HIGH_WATER, 4'b0001, response);
+        expect_response("CLEAR = 0x2", response, OKAY);
+        check_level(1'b0, 0, "after CLEAR = 0x2");
+        check_register(EVENT_COUNT, 32'd10);
+        check_register(DROP_COUNT, 32'd2);
+        send_level_events(3);
+        send_dropped_events(1);
+        settle(200);
+        check_register(EVENT_COUNT, 32'd13);
+        check_register(DROP_COUNT, 32'd3);
+        check_level(1'b0, 0, "after events following CLEAR = 0x2");
+
+        // Clears and reads at each distance while the level stays high
+        phase = "CLEAR against a high level";
+        hold_fifo();
+        send_level_events(HIGH_WATER_LEVEL + 16);
+        repeat (20) @(posedge core_clk);
+        read_level(earlier);
+        if (earlier[31] !== 1'b1 || int'(earlier[9:0]) < HIGH_WATER_LEVEL)
+            fail($sformatf("FIFO_LEVEL 0x%08h after %0d events held", earlier, HIGH_WATER_LEVEL + 16));
+        for (int round = 0; round < 2; round++)
+            for (int lag = 0; lag < 4; lag++) clear_trial(CLEAR_HIGH_WATER, 4'hF, lag);
+        for (int lag = 0; lag < 3; lag++) begin
+            clear_trial(CLEAR_COUNTERS, 4'hF, lag);
+            clear_trial(32'h0202_0202, 4'b1110, lag);
+            clear_trial(CLEAR_COUNTERS | CLEAR_HIGH_WATER, 4'b0001, lag);
+        end
+        if (clear_distances[0] == 0 || clear_distances[1] == 0 || clear_distances[2] == 0)
+            fail($sformatf("reads against CLEAR at distances 0, 1, 2: %0d, %0d, %0d trials", clear_distances[0],
+                           clear_distances[1], clear_distances[2]));
+        read_level(word);
+        if (word[31] !== 1'b1 || int'(word[9:0]) < HIGH_WATER_LEVEL)
+            fail($sformatf("FIFO_LEVEL 0x%08h after the clears with the level high", word));
+
+        phase = "both CLEAR bits";
+        drain_fifo();
+        check_level(1'b1, 0, "after the level fell to 0");
+        read_register(EVENT_COUNT, value);
+        if (value == 0) fail("no events counted before CLEAR = 0x3");
+        clear_against_read(CLEAR_COUNTERS | CLEAR_HIGH_WATER, 4'hF, 0, word, distance);
+        if (distance == 0 && word !== level_word(1'b1, 0))
+            fail($sformatf("read in the cycle of CLEAR = 0x3 returns 0x%08h, expected 0x80000000", word));
+        check_level(1'b0, 0, "after CLEAR = 0x3");
+        check_register(EVENT_COUNT, 32'd0);
+        check_register(DROP_COUNT, 32'd0);
+        check_register(MATCH_COUNT, 32'd0);
+        check_register(UNQUALIFIED_COUNT, 32'd0);
+        check_register(ABANDON_COUNT, 32'd0);
+        check_register(ROTATION_COUNT, 32'd0);
+
+        // Back-to-back reads with the reset pin falling at each core_clk
+        // cycle of the read. The domain is cleared on the third edge after
+        // the fall, as m_axis_tvalid is, so a read taken on edge 1, 2 or 3
+        // returns the whole word from before and one on edge 4 or later 0.
+        phase = "core reset";
+        hold_fifo();
+        clearing_reads = 0;
+        cleared_reads  = 0;
+        for (int offset = 0; offset < 8; offset++) begin
+            send_level_events(HIGH_WATER_LEVEL + 16);
+            repeat (20) @(posedge core_clk);
+            read_level(earlier);
+            if (earlier[31] !== 1'b1 || int'(earlier[9:0]) < HIGH_WATER_LEVEL)
+                fail($sformatf("FIFO_LEVEL 0x%08h before the core reset", earlier));
+            level_stop = 1'b0;
+            @(posedge axil_clk);
+            fork
+                stream_level_reads();
+                begin
+                    repeat (offset + 1) @(posedge core_clk);
+                    #1;
+                    core_rst_n    = 1'b0;
+                    core_in_reset = 1'b1;
+                    fall_cycle    = core_cycle;
+                    repeat (24) @(posedge core_clk);
+                    #1;
+                    core_rst_n = 1'b1;
+                    repeat (6) @(posedge core_clk);
+                    core_in_reset = 1'b0;
+                    wait_event_link_ready(200);
+                    repeat (30) @(posedge core_clk);
+                    level_stop = 1'b1;
+                end
+            join
+            foreach (level_reads[i]) begin
+                edges = int'(level_cycles[i] - fall_cycle);
+                if (edges == 3) clearing_reads++;
+                if (edges == 4) cleared_reads++;
+                if (edges <= 3 && !old_level_word(level_reads[i], earlier))
+                    fail($sformatf("FIFO_LEVEL 0x%08h read on edge %0d after the core reset pin fell, before it 0x%08h",
+                                   level_reads[i], edges, earlier));
+                if (edges >= 4 && level_reads[i] !== 32'd0)
+                    fail($sformatf("FIFO_LEVEL 0x%08h read on edge %0d after the core reset pin fell, expected 0",
+                                   level_reads[i], edges));
+            end
+            check_level(1'b0, 0, "after the core reset");
+        end
+        $display("core reset: %0d reads on the clearing edge, %0d on the edge after it", clearing_reads,
+                 cleared_reads);
+        if (clearing_reads == 0 || cleared_reads == 0) fail("reads did not meet both edges of the core reset");
+        write_register(THRESHOLD, 32'h0000_0800);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
 
@@ -1665,6 +2065,7 @@ module yacuiba_ofe_tb;
             "axil":         test_axil();
             "reset_alone":  test_reset_alone();
             "reset_fifo":   test_reset_fifo();
+            "high_water":   test_high_water();
             "case": begin
                 void'($value$plusargs("case=%s", case_name));
                 run_case(case_name);
