@@ -253,7 +253,7 @@ early: early-tile early-top
 .PHONY: function-tile function-top early-tile early-top early
 
 include tests/scan/scan.mk tests/reset/reset.mk
-include tests/formal/formal.mk
+include tests/formal/formal.mk tests/mutants/mutants.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include flow/eco.mk
@@ -267,7 +267,8 @@ include flow/rc_compare.mk
 CI_STEPS := tools-present function-tile function-top synth-tile synth-top sdc-tile sdc-top \
             $(TILE_PLACE_TARGET) equivalence-tile early-tile early-top $(FLOORPLAN_CHECK) \
             scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails \
-            formal-count formal-count-fails antenna-check-fails views-check-extraction-fails
+            formal-count formal-count-fails antenna-check-fails views-check-extraction-fails \
+            mutants-high-water $(CI_RELEASE_STEPS)
 
 ci:
 	@passed=0; failed=0; \
@@ -291,7 +292,7 @@ ci:
 all: synth-tile synth-top sdc-tile sdc-top $(PHYSICAL_RESULTS) equivalence-tile
 
 clean:
-	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff \
+	rm -rf $(BUILD)/ofe_tile $(BUILD)/yacuiba_ofe $(BUILD)/base $(BUILD)/release $(BUILD)/gds_layers $(BUILD)/mutants $(BUILD)/sim $(BUILD)/stamps $(BUILD)/signoff-runs $(BUILD)/scan $(BUILD)/reset $(BUILD)/flat_timing $(BUILD)/layout_checks $(BUILD)/handoff \
 	    $(BUILD)/formal $(BUILD)/fill_timing $(BUILD)/handoff_sdc $(BUILD)/view_checks $(BUILD)/density
 
 .PHONY: all clean

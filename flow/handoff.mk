@@ -160,12 +160,13 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(4).sdc: $(HANDOFF_SDC_DIR)/$(1)/$(1)_$(2).sdc $(
 HANDOFF_SDC_FILES += $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(4).sdc
 endef
 
-# handoff_level LEVEL CONFIG SIGNOFF_OUT
+# handoff_level LEVEL CONFIG SIGNOFF_OUT SPEF_RUN: the SPEF views come from
+# the run whose parasitics the level's timing views were characterised on
 define handoff_level
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(call toml_file,$(2),gds))
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(3)/layout/final.v)
 $(foreach pair,$(HANDOFF_CORNERS),
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef,$(3)/parasitics/$(lastword $(subst :, ,$(pair))).spef))
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef,$(4)/parasitics/$(lastword $(subst :, ,$(pair))).spef))
 $(foreach mode,func shift,
 $(call handoff_sdc,$(1),$(mode),$(3)))
 
@@ -174,8 +175,11 @@ HANDOFF_VIEWS += $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v \
                  $(foreach mode,func shift,$(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(firstword $(subst :, ,$(pair))).sdc))
 endef
 
-$(eval $(call handoff_level,ofe_tile,signoff/ofe_tile.toml,$(TILE_SIGNOFF_OUT)))
-$(eval $(call handoff_level,yacuiba_ofe,signoff/yacuiba_ofe.toml,$(TOP_SIGNOFF_OUT)))
+# A release that keeps the base tile keeps the views of the base build
+TILE_VIEW_RUN ?= $(TILE_SIGNOFF_OUT)
+
+$(eval $(call handoff_level,ofe_tile,signoff/ofe_tile.toml,$(TILE_SIGNOFF_OUT),$(TILE_VIEW_RUN)))
+$(eval $(call handoff_level,yacuiba_ofe,signoff/yacuiba_ofe.toml,$(TOP_SIGNOFF_OUT),$(TOP_SIGNOFF_OUT)))
 
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/ofe_tile/ofe_tile.lef,$(TILE_VIEW_DIR)/ofe_tile.lef))
 $(foreach corner,$(PHYSICAL_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/ofe_tile/ofe_tile_$(corner).lib,$(TILE_VIEW_DIR)/ofe_tile_$(corner).lib)))
@@ -303,7 +307,7 @@ SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-r
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
                  flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures revision-report revision-report-fails handoff views-check views-check-fails views-check-extraction-fails \
-                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails
+                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails $(SIGNOFF_RELEASE_STEPS)
 
 signoff:
 	@passed=0; failed=0; \

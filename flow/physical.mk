@@ -24,6 +24,8 @@ HANDOFF_DIR      := $(BUILD)/handoff
 FINAL_STAGE   := 8_fill
 
 TILE_VIEW_DIR := $(BUILD)/ofe_tile/abstract
+TILE_GDS      := $(BUILD)/ofe_tile/ofe_tile.gds
+TOP_GDS       := $(BUILD)/yacuiba_ofe/yacuiba_ofe.gds
 TILE_VIEWS    := $(foreach corner,$(PHYSICAL_CORNERS),$(TILE_VIEW_DIR)/ofe_tile_$(corner).lib) \
                  $(TILE_VIEW_DIR)/ofe_tile.lef
 
@@ -106,6 +108,12 @@ TOP_INPUTS       := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v constraints/yacuiba
                     flow/yacuiba_ofe/pin_order.txt flow/ofe_tile/pin_order.txt
 TOP_CLOCK_INPUTS := flow/scripts/block_clock.tcl flow/scripts/modes.tcl constraints/yacuiba_ofe/shift.sdc
 
+# The stages build both levels only for a release with new base layers.
+# Release 1.3 takes them from release 1.2 and its metal revision.
+LAYOUT_SOURCE ?= release
+
+ifeq ($(LAYOUT_SOURCE),sources)
+
 # The top builds its own H-tree and protects the tile pins before routing
 $(eval $(call level_stages,ofe_tile,$(TILE_INPUTS),5_cts,cts.tcl,route.tcl))
 $(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top.tcl,$(TOP_CLOCK_INPUTS),$(TILE_VIEWS)))
@@ -114,7 +122,6 @@ $(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top
 # Tile GDS
 # ============================================================================
 
-TILE_GDS      := $(BUILD)/ofe_tile/ofe_tile.gds
 GDS_TECH_DIR  := $(BUILD)/ofe_tile/gds_tech
 
 TILE_STREAMED := $(BUILD)/ofe_tile/ofe_tile_streamed.gds
@@ -141,8 +148,6 @@ ofe_tile-final: ofe_tile-route ofe_tile-gds $(IMAGE_DIR)/ofe_tile_routed.png
 # Top GDS
 # ============================================================================
 
-TOP_GDS := $(BUILD)/yacuiba_ofe/yacuiba_ofe.gds
-
 TOP_STREAMED := $(BUILD)/yacuiba_ofe/yacuiba_ofe_streamed.gds
 
 $(eval $(call content_stamp,yacuiba_ofe-gds,$(BUILD)/yacuiba_ofe/$(FINAL_STAGE).def $(TILE_GDS) $(TILE_VIEW_DIR)/ofe_tile.lef \
@@ -163,6 +168,8 @@ $(TOP_GDS): $(STAMPS)/yacuiba_ofe-gds.sha256
 yacuiba_ofe-gds: $(TOP_GDS)
 
 .PHONY: yacuiba_ofe-gds
+
+endif
 
 # ============================================================================
 # Top clock tree check
@@ -213,6 +220,8 @@ signoff_corner    = $(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
 view_signoff_spef = $(if $(filter ofe_tile,$(1)),$(TILE_SIGNOFF_OUT),$(TOP_SIGNOFF_OUT))/parasitics/$(call signoff_corner,$(2)).spef
 abstract_spef     = $(if $(filter 4_place,$(TILE_ABSTRACT_STAGE)),,$(call view_signoff_spef,ofe_tile,$(1)))
 
+ifeq ($(LAYOUT_SOURCE),sources)
+
 # Each corner's view is written in a session of its own
 define abstract_corner
 $$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/$(TILE_ABSTRACT_STAGE).odb $(call abstract_spef,$(1)) \
@@ -232,6 +241,10 @@ $(TILE_VIEW_DIR)/ofe_tile.lef: $(TILE_VIEW_DIR)/ofe_tile_slow.lib
 ofe_tile-abstract: $(TILE_VIEWS)
 
 .PHONY: ofe_tile-abstract
+
+else
+include flow/release.mk
+endif
 
 # ============================================================================
 # Pictures
@@ -317,9 +330,12 @@ spare-report-fails: $(BUILD)/ofe_tile/3_pdn.odb flow/spare_report.tcl
 # Revision ties
 # ============================================================================
 
-# Each metal revision bit on one tie of its pair, wired on Metal1 and Metal2
+# Each metal revision bit on one tie of its pair, wired on Metal1 and
+# Metal2, and the code of the ties equal to the RTL's metal revision
+REVISION_EXPECTED := 0x$(shell sed -n "s/.*ID_METAL *= *8'h\([0-9A-Fa-f]*\);.*/\1/p" rtl/top/top_axil_regs.sv)
+
 revision-report: $(BUILD)/yacuiba_ofe/$(FINAL_STAGE).odb flow/revision_report.tcl
-	$(call level_environment,yacuiba_ofe) REVISION_STAGE=$(FINAL_STAGE) $(PNR) flow/revision_report.tcl \
+	$(call level_environment,yacuiba_ofe) REVISION_STAGE=$(FINAL_STAGE) REVISION_EXPECTED=$(REVISION_EXPECTED) $(PNR) flow/revision_report.tcl \
 	    | grep -v -E '^(read |\[INFO|generated-by)' | tee $(BUILD)/yacuiba_ofe/revision_report.log
 
 # The report must fail on a layout without the ties
