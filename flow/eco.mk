@@ -54,13 +54,16 @@ eco-stage-$(1): tools/synth_patch.tcl flow/eco_patch.py flow/eco_def.py flow/scr
 	@$(call synthesis_log_check,$(ECO_DIR)/$(1)/synth/synth.log)
 
 	# A spare whose pin the route cannot reach beside the held wiring is left
-	# out and the patch made again, at most twice
+	# out and the patch made again, at most twice. Only the scan enable is
+	# held, as sign-off's equivalence holds it: with test_mode held too, a
+	# release net equal to the core reset only while test_mode is 0 stood in
+	# for the reset, and the proof failed.
 	@avoided=; for attempt in 1 2 3; do \
 	    $(PYTHON) flow/eco_patch.py --release $(ECO_DIR)/$(1)/release.v --changed $(ECO_DIR)/$(1)/synth/$(1).v \
 	        --liberty $(ECO_LIBERTY) $(foreach macro,$(3),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(6) \
 	        --def $(ECO_RELEASE_$(1))/8_fill.def --spares $(ECO_RELEASE_$(1))/spares.json \
 	        $(if $(wildcard $(ECO_RELEASE_$(1))/spares/reset_points.txt),--reset-points $(ECO_RELEASE_$(1))/spares/reset_points.txt) \
-	        --hold scan_en=0 test_mode=0 --ignore 'scan_out*' --max-fanout $(ECO_MAX_FANOUT) --avoid $$$$avoided \
+	        --hold scan_en=0 --ignore 'scan_out*' --max-fanout $(ECO_MAX_FANOUT) --avoid $$$$avoided \
 	        --edits $(ECO_DIR)/$(1)/edits.txt --report $(ECO_DIR)/$(1)/patch.txt || exit 1; \
 	    $(call level_environment,$(1)) ECO_STEP=patch ECO_DIR=$(ECO_DIR)/$(1) ECO_START=$(ECO_RELEASE_$(1)) \
 	        ECO_EDITS=$(ECO_DIR)/$(1)/edits.txt $(PNR) -log $(ECO_DIR)/$(1)/1_patch.log flow/scripts/eco_metal.tcl > /dev/null \
@@ -163,6 +166,12 @@ eco-signoff-%:
 	@mkdir -p $(ECO_DIR)/signoff
 	$(SIGNOFF) run $(ECO_CASES)/$*.toml -j $(SIGNOFF_JOBS) --only frozen,equiv --out $(ECO_DIR)/signoff/$* 2>&1 | tee $(ECO_DIR)/signoff/$*.log
 
+# Every check of the case's configuration, DRC, LVS and the antenna check
+# included, on the changed layout
+eco-signoff-whole-%:
+	@mkdir -p $(ECO_DIR)/signoff
+	$(SIGNOFF) run $(ECO_CASES)/$*.toml -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff/$*.whole 2>&1 | tee $(ECO_DIR)/signoff/$*.whole.log
+
 # Each level's fill bound on the changed database
 eco-fill-timing-%:
 	@mkdir -p $(ECO_DIR)/$*/fill_timing
@@ -224,7 +233,7 @@ $(eval $(call eco_timing,yacuiba_ofe))
 
 # Every step runs whatever the others do, and the closing line counts them
 ECO_STEPS_ofe_tile    := eco-stage-ofe_tile eco-gds-ofe_tile eco-timing-ofe_tile eco-signoff-ofe_tile \
-                         eco-flat-timing-ofe_tile eco-fill-timing-ofe_tile
+                         eco-flat-timing-ofe_tile eco-fill-timing-ofe_tile eco-signoff-whole-ofe_tile
 ECO_STEPS_yacuiba_ofe := eco-stage-yacuiba_ofe eco-gds-yacuiba_ofe eco-timing-yacuiba_ofe eco-signoff-yacuiba_ofe \
                          eco-clock-check eco-flat-timing-yacuiba_ofe eco-fill-timing-yacuiba_ofe
 

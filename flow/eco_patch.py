@@ -334,8 +334,26 @@ class Design:
 # Random simulation
 # ============================================================================
 
-WIDTH = 1024
+# Random vectors per net. A match on a care mask is trusted only over
+# MINIMUM_CARE vectors or more: with 1,024 vectors an AND of a six-bit
+# address decode and three strobes left two vectors of care, and an event
+# port matched them by chance.
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
+MINIMUM_CARE = 64
+
+
+def biased_word(generator):
+    """Half the vectors with each bit 1 at even odds, a quarter at 1 in 8 and a quarter at 7 in 8. A wide OR
+    or AND of state bits is then constant only at even odds, so that a release net that equals a wanted one
+    only through such a term is not taken for it: at even odds alone, a net with the core reset ANDed with
+    an OR of some 40 dispatcher and rotation-controller bits matched the reset on every vector."""
+    half, quarter = WIDTH // 2, WIDTH // 4
+    even = generator.getrandbits(half)
+    draws = [generator.getrandbits(quarter) for _ in range(6)]
+    sparse = draws[0] & draws[1] & draws[2]
+    dense = draws[3] | draws[4] | draws[5]
+    return even | (sparse << half) | (dense << (half + quarter))
 
 
 class Simulation:
@@ -348,7 +366,7 @@ class Simulation:
 
     def source_word(self, key):
         if key not in self.state:
-            self.state[key] = self.state["_random"].getrandbits(WIDTH)
+            self.state[key] = biased_word(self.state["_random"])
         return self.state[key]
 
     def run(self):
@@ -507,9 +525,15 @@ def registers(design):
 # ============================================================================
 
 
+DEF_UNITS = [1000]
+
+
 def read_places(path):
     places = {}
     text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if units:
+        DEF_UNITS[0] = int(units.group(1))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for name, master, x, y in re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
         places[plain(name)] = (int(x), int(y))
@@ -540,6 +564,7 @@ class Patch:
         self.avoided = set(avoided)
         self.max_fanout = max_fanout
         self.edits, self.nets, self.used, self.notes = [], [], {}, []
+        self.release_memo, self.new_memo = {}, {}
         self.compiled = {(cell.name, pin): compile(compile_function(text), "<function>", "eval")
                          for cell in release.cells.values() for pin, text in cell.functions.items()
                          if cell.flop is None and text not in ("IQ", "IQN")}
@@ -732,18 +757,65 @@ class Patch:
             return True
         return len(self.release.loads.get(net, [])) < self.max_fanout
 
-    def release_net(self, word, near):
+    # ------------------------------------------------------------------
+    # Supports
+    # ------------------------------------------------------------------
+
+    def support(self, design, net, memo):
+        """The registers, ports and box pins that a net depends on, by the keys that the simulation shares
+        between the designs; held inputs are constants and are left out."""
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        driver = design.driver.get(net)
+        if net in ("1'b0", "1'b1"):
+            result = frozenset()
+        elif driver is None:
+            result = frozenset([("open", net)])
+        elif driver[0] == "port":
+            result = frozenset() if net in self.held else frozenset([("port", net)])
+        elif design.instances[driver[0]][0] == "assign":
+            result = self.support(design, design.instances[driver[0]][1]["A"], memo)
+        else:
+            name, pin = driver
+            cell = design.cell(name)
+            if cell is not None and cell.flop:
+                result = frozenset([("register", self.state["_keys"].get((id(design), name), name))])
+            elif cell is None or cell.latch or cell.is_box or cell.clock_gate is not None or not cell.functions.get(pin):
+                result = frozenset([("pin", name, pin)])
+            else:
+                pins = design.instances[name][1]
+                result = frozenset().union(*[self.support(design, pins.get(one), memo) for one in cell.inputs
+                                             if pins.get(one) is not None])
+        memo[net] = result
+        return result
+
+    def within(self, net, support):
+        """Whether a release net depends on nothing outside the support of the wanted function. Random
+        vectors miss rare terms: a release net of the core reset ANDed with a term of some 40 dispatcher and
+        rotation-controller bits, which is 1 on all but about one in 3,000 vectors, matched the reset on every
+        vector, so a net that reads anything the wanted function does not is never taken for it."""
+        if support is None:
+            return True
+        return self.support(self.release, net, self.release_memo) <= support
+
+    def new_support(self, net):
+        return self.support(self.new, net, self.new_memo)
+
+    def release_net(self, word, near, support=None):
         """The release net that carries this word, from a plain driver and nearest first."""
-        choices = [net for net in self.by_word.get(word, []) if self.has_room(net)]
+        choices = [net for net in self.by_word.get(word, []) if self.has_room(net) and self.within(net, support)]
         return min(choices, key=lambda net: self.rank(net, near)) if choices else None
 
-    def masked_net(self, word, care, near):
+    def masked_net(self, word, care, near, support=None):
         """A release net equal to the word where care is set, or its complement: (net, inverted)."""
+        if bin(care).count("1") < MINIMUM_CARE:
+            return None, False
         best = None
         for inverted in (False, True):
             target = (word ^ MASK if inverted else word) & care
             for net, other in self.words.items():
-                if other & care == target and self.has_room(net):
+                if other & care == target and self.has_room(net) and self.within(net, support):
                     rank = (inverted, self.rank(net, near))
                     if best is None or rank < best[0]:
                         best = (rank, net, inverted)
@@ -752,12 +824,13 @@ class Patch:
         return None, False
 
     def rank(self, net, near):
-        """Buffers and delay cells last, then by distance."""
+        """Input ports last, since a port keeps its one input buffer, then buffers and delay cells, then by
+        distance."""
         name = self.release.driver[net][0]
         cell = self.release.cell(name) if name != "port" else None
         buffer = cell is not None and not cell.flop and len(cell.inputs) == 1
         place = self.driver_place(net)
-        return (buffer, distance(place, near) if place and near else 0, net)
+        return (name == "port", buffer, distance(place, near) if place and near else 0, net)
 
     def gate(self, master, inputs, near):
         """A spare gate of this master on these release nets, and the new net that it drives."""
@@ -786,10 +859,11 @@ class Patch:
             return self.relocated_nets[net]
         if (net, care) in gates:
             return gates[net, care]
-        found = self.release_net(word, near)
+        support = self.new_support(net)
+        found = self.release_net(word, near, support)
         if found:
             return found
-        found, inverted = self.masked_net(word, care, near)
+        found, inverted = self.masked_net(word, care, near, support)
         if found and not inverted:
             return found
         name, pin = self.new.driver[net]
@@ -882,6 +956,11 @@ class Patch:
             else:
                 in_place.append((name, old, new_end))
 
+        # New registers take their spares in the order of the release
+        # registers around them, most first, so that one that drives another
+        # can aim at the spare already taken for it
+        self.assigned = {}
+        moving.sort(key=lambda item: 0 if item[1] else -len(self.aim(item[0])[1]))
         keys = self.state["_keys"]
         for name, old, new_end in moving:
             root, inverted = new_end["clock"]
@@ -890,7 +969,13 @@ class Patch:
             old_place = self.places.get(old) if old else None
             loads = self.functional_loads(self.release.instances[old][1]["Q"]) if old else []
             near = old_place or centre([self.places.get(load) for load, _ in loads])
+            if old is None:
+                near, aimed = self.aim(name)
+                self.notes.append(f"{name} is new and aims at ({near[0] / DEF_UNITS[0]:.0f}, {near[1] / DEF_UNITS[0]:.0f}) um, the centre of "
+                                  f"{len(aimed)} registers of its data cone and loads: {', '.join(aimed[:6])}"
+                                  + (" and more" if len(aimed) > 6 else ""))
             spare, cluster = self.free_spare(None, near, clock=root, sim=release_sim)
+            self.assigned[name] = spare
             spare_q = self.release.instances[spare][1]["Q"]
             for load, pin in loads:
                 self.connect(load, pin, spare_q)
@@ -902,6 +987,8 @@ class Patch:
 
         release_sim = self.simulate(self.release)
         self.index_release(release_sim)
+        self.release_sim = release_sim
+        self.release_memo, self.new_memo = {}, {}
         new_sim = self.simulate(self.new)
 
         # Data of the changed registers
@@ -920,6 +1007,51 @@ class Patch:
 
         return self.check()
 
+    def aim(self, name):
+        """The centre of the release registers that a new register's data cone starts from and its output
+        reaches, through logic of the changed netlist: (point, names)."""
+        def paired(other):
+            if other in self.assigned:
+                return self.assigned[other]
+            if other == name or other not in self.pairs:
+                return None
+            return self.pairs[other] if self.places.get(self.pairs[other]) else None
+
+        found = []
+        pins = self.new.instances[name][1]
+        cell = self.new.cell(name)
+        data = pins[cell.flop["next_state"].strip()] if cell.flop["next_state"].strip() in pins else pins.get("D")
+        for start, forward in ((data, False), (pins.get("Q"), True)):
+            seen, pending = set(), [start]
+            while pending:
+                net = pending.pop()
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                ends = self.new.loads.get(net, []) if forward else [self.new.driver.get(net, ("port", net))]
+                for other, pin in ends:
+                    if other == "port" or self.new.instances[other][0] == "assign" and not forward:
+                        if other != "port":
+                            pending.append(self.new.instances[other][1]["A"])
+                        continue
+                    kind = self.new.cell(other) if self.new.instances[other][0] != "assign" else None
+                    if kind is not None and (kind.flop or kind.is_box or kind.clock_gate is not None):
+                        release_name = paired(other)
+                        if release_name:
+                            found.append(release_name)
+                        continue
+                    if forward:
+                        pending += [net for pin_name, net in self.new.instances[other][1].items()
+                                    if self.new.direction(other, pin_name) == "output"]
+                    else:
+                        pending += [net for pin_name, net in self.new.instances[other][1].items()
+                                    if self.new.direction(other, pin_name) != "output"]
+        found = sorted(set(found))
+        point = centre([self.places[one] for one in found])
+        if point is None:
+            raise SystemExit(f"eco_patch: new register {name} reaches no placed release register to aim at")
+        return point, found
+
     def rewire_register(self, name, target, new_sim, spare=False):
         self.ending = name
         pins = self.new.instances[name][1]
@@ -931,7 +1063,8 @@ class Patch:
         if spare and enable != MASK:
             raise SystemExit(f"eco_patch: {name} is behind a clock gate in the changed netlist; synthesize it with its enable")
         source = self.enable_multiplexer(name, target, data, new_sim, near) if spare else \
-            self.one_gate(self.release.instances[target][1].get("D"), new_sim.word(data), near, name)
+            self.one_gate(self.release.instances[target][1].get("D"), new_sim.word(data), near, name,
+                          self.new_support(data))
         if source is None:
             source = self.realize(data, new_sim, near, gates)
         if source == "1'b1":
@@ -974,7 +1107,8 @@ class Patch:
         select = (low ^ high) ^ MASK
         if select in (0, MASK):
             return None
-        value, inverted = self.masked_net(low, select, near)
+        support = self.new_support(data)
+        value, inverted = self.masked_net(low, select, near, support)
         if value is None or inverted:
             return None
         output = self.release.instances[spare][1]["Q"]
@@ -983,14 +1117,14 @@ class Patch:
             return None
 
         # the select itself, or its complement from one gate of two release nets
-        direct = self.release_net(select, near)
-        complement = self.release_net(select ^ MASK, near)
+        direct = self.release_net(select, near, support)
+        complement = self.release_net(select ^ MASK, near, support)
         if direct:
             inputs = {"A0": output, "A1": value, "S": direct}
         elif complement:
             inputs = {"A0": value, "A1": output, "S": complement}
         else:
-            pair = self.two_input_select(select, near)
+            pair = self.two_input_select(select, near, support)
             if pair is not None:
                 master, first, second, same = pair
                 spare_gate, cluster, net = self.gate(master, {"A": first, "B": second}, near)
@@ -1010,7 +1144,7 @@ class Patch:
         self.notes.append(f"{name} takes its enable as a multiplexer")
         return net
 
-    def one_gate(self, present, wanted, near, name):
+    def one_gate(self, present, wanted, near, name, support=None):
         """The wanted word from the net that the pin has now and one other release net, by a single spare
         gate: an OR or AND as an AND-OR gate with a tie, or an exclusive OR (net or None)."""
         if present is None or present not in self.words:
@@ -1021,6 +1155,21 @@ class Patch:
             for cell in cluster["cells"]:
                 for pin, function in self.release.cells[cell["master"]].functions.items():
                     masters.setdefault(re.sub(r"[ ()]", "", function), cell["master"])
+        # a term of a register that moved to a spare flop, ANDed with a
+        # release net, ORed into the present data by one AND-OR gate
+        if "A1*A2+B1" in masters and have & ~wanted & MASK == 0:
+            for known in sorted(set(self.relocated_nets.values())):
+                word = self.release_sim.words.get(known)
+                if word is None or (wanted & ~have & ~word) & MASK:
+                    continue
+                other, inverted = self.masked_net(wanted, word & ~have & MASK, near, support)
+                if other is None or inverted:
+                    continue
+                master = masters["A1*A2+B1"]
+                spare, cluster, net = self.gate(master, {"A1": known, "A2": other, "B1": present}, near)
+                self.gates.append((spare, master, cluster["name"], f"data of {name}"))
+                self.notes.append(f"{name} takes its new data from one AND-OR gate of {known} and {other}")
+                return net
         tries = []
         if "A1*A2+B1" in masters and have & ~wanted & MASK == 0:
             tries.append(("or", masters["A1*A2+B1"], (have ^ MASK) & MASK))
@@ -1030,7 +1179,7 @@ class Patch:
             tries.append(("xor", masters["A^B"], MASK))
         for kind, master, care in tries:
             target = (wanted ^ have) if kind == "xor" else wanted
-            other, inverted = self.masked_net(target, care, near)
+            other, inverted = self.masked_net(target, care, near, support)
             if other is None or inverted or other == present:
                 continue
             inputs = {"or": {"A1": present, "A2": "1'b1", "B1": other},
@@ -1050,7 +1199,7 @@ class Patch:
                     return cell["master"]
         return None
 
-    def two_input_select(self, select, near):
+    def two_input_select(self, select, near, support=None):
         """(master, a, b, same) of a NAND or NOR on release nets a and b whose output is the select
         (same) or its complement."""
         masters = {}
@@ -1071,13 +1220,13 @@ class Patch:
                 tries.append((masters["!A+B"], inside, lambda a, b: (a | b) ^ MASK, target, same))
         best = None
         for master, candidates, function, target, same in tries:
-            candidates = [item for item in candidates if self.has_room(item[0])]
+            candidates = [item for item in candidates if self.has_room(item[0]) and self.within(item[0], support)]
             candidates.sort(key=lambda item: self.rank(item[0], near))
             candidates = candidates[:400]
             for index, (first, first_word) in enumerate(candidates):
                 for second, second_word in candidates[index + 1:]:
                     if function(first_word, second_word) == target:
-                        rank = (self.rank(first, near)[1] + self.rank(second, near)[1], first, second)
+                        rank = (self.rank(first, near)[2] + self.rank(second, near)[2], first, second)
                         if best is None or rank < best[0]:
                             best = (rank, master, first, second, same)
         return None if best is None else best[1:]
@@ -1132,6 +1281,7 @@ class Patch:
 
 
 def main():
+    sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(description="Spare-cell patch from a release netlist to a changed one")
     parser.add_argument("--release", required=True, help="netlist of the release layout")
     parser.add_argument("--changed", required=True, help="netlist of the changed RTL, in spare-cell functions")
@@ -1194,7 +1344,8 @@ def main():
     lines += [f"  {spare:<28} {kind(spare, cluster):<6} {cluster:<12} {function(master):<24} {net}"
               for spare, master, cluster, net in patch.gates]
     lines += ["", "Spare flops", f"  {'Spare':<28} {'Kind':<6} {'Cluster':<12} Use"]
-    lines += [f"  {spare:<28} {kind(spare, cluster):<6} {cluster:<12} {name}" + (f" in place of {old}, {loads} loads moved" if old else "")
+    lines += [f"  {spare:<28} {kind(spare, cluster):<6} {cluster:<12} {name}"
+              + (f" in place of {old}, {loads} loads moved" if old else f", {patch.used[spare][2] / DEF_UNITS[0]:.0f} um from its aim")
               for spare, name, old, cluster, loads in patch.flops]
     lines += ["", "Notes"] + [f"  {note}" for note in patch.notes]
     lines += ["", f"Edits  {len(patch.edits)} pin connections, {len(patch.nets)} new nets"]

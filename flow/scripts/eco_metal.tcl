@@ -295,6 +295,67 @@ if {$step eq "route"} {
         set_net_routing -layers $layers [get_nets $name]
     }
     global_route -verbose
+
+    # Each routed net before detailed routing: the global route's length by
+    # layer, and the antenna ratio that a wire of that length on one layer
+    # would give against the gate area of the net's inputs, so that a long
+    # net into a small spare input is seen before it is drawn
+    set dbu  [$block getDbUnitsPerMicron]
+    set tech [ord::get_db_tech]
+    set file [open $eco_dir/nets_planned.txt w]
+    puts $file [format "%-40s %8s %8s  %-44s %s" Net "HPWL um" "Route um" "Layers (um)" "Antenna ratio"]
+    foreach name [lsort [dict keys $routed]] {
+        set net [$block findNet $name]
+        set lengths [dict create]
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set layer [[$guide getLayer] getName]
+            set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+            if {![dict exists $lengths $layer]} {
+                dict set lengths $layer 0.0
+            }
+            dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+        }
+        set gate_area 0.0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set point [$iterm getAvgXY]
+            if {[lindex $point 0]} {
+                lappend xs [lindex $point 1]
+                lappend ys [lindex $point 2]
+            }
+            set mterm [$iterm getMTerm]
+            if {[$iterm isInputSignal] && [$mterm hasDefaultAntennaModel]} {
+                foreach pair [[$mterm getDefaultAntennaModel] getGateArea] {
+                    set gate_area [expr {$gate_area + [lindex $pair 0]}]
+                }
+            }
+        }
+        set hpwl [expr {[llength $xs] ? (([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+            + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu) : 0}]
+        set total 0.0
+        set worst 0.0
+        set text {}
+        dict for {layer length} $lengths {
+            set total [expr {$total + $length}]
+            set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+            if {$gate_area > 0} {
+                set worst [expr {max($worst, $length * $width / $gate_area)}]
+            }
+            lappend text "$layer [format %.0f $length]"
+        }
+        set ratio [expr {$gate_area > 0 ? [format %.1f $worst] : "no gate"}]
+        if {![dict size $lengths]} {
+            lappend text "no guides"
+        }
+        puts $file [format "%-40s %8.1f %8.1f  %-44s %s" $name $hpwl $total [join $text {, }] $ratio]
+    }
+    close $file
+    puts "ECO planned nets, before detailed routing:"
+    puts [string trimright [read [set planned [open $eco_dir/nets_planned.txt]]]]
+    close $planned
+
     if {[info exists route_threads]} {
         set_thread_count $route_threads
     }
