@@ -25,6 +25,7 @@ proc fail {text} {
 # Each bit is joined to one tie of its pair, on the lower metals only, so
 # that a change of those layers can move it to the other
 puts [format "%-4s %-6s %-34s %-22s %-14s %s" Bit Value Net Tie Layers Reader]
+set code 0
 for {set bit 0} {$bit < 8} {incr bit} {
     set high [$block findInst "$prefix\\\[$bit\\\].u_high"]
     set low  [$block findInst "$prefix\\\[$bit\\\].u_low"]
@@ -90,8 +91,17 @@ for {set bit 0} {$bit < 8} {incr bit} {
             lappend readers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
+    set code [expr {$code | ($value << $bit)}]
     puts [format "%-4d %-6d %-34s %-22s %-14s %s" $bit $value [$net getName] \
         [string range [$tie getName] [string length $prefix] end] [join $layers ,] [join $readers]]
+}
+
+# The layout's code must be the one that the RTL states
+puts [format "Metal revision of the ties: 0x%02X" $code]
+if {[info exists ::env(REVISION_EXPECTED)]} {
+    if {$code != $::env(REVISION_EXPECTED)} {
+        fail [format "the ties read 0x%02X, and the RTL states 0x%02X" $code $::env(REVISION_EXPECTED)]
+    }
 }
 
 if {$failed} {

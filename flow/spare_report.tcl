@@ -107,6 +107,77 @@ dict for {clock count} $by_clock {
 say [format "Spare area  %.0f of %.0f um2 of standard cells, %.2f%%" $spare_area $cell_area \
     [expr {100.0 * $spare_area / $cell_area}]]
 
+# Spares used by a metal revision and those left, by kind and by the clock
+# of their cluster's flop. A gate is used once its output drives a pin, and
+# a flop once its data input leaves its tie.
+proc tie_driven {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set cluster_clock [dict create]
+foreach item $spare_flops {
+    lassign $item inst clock cluster
+    dict set cluster_clock $cluster $clock
+}
+set usage [dict create]
+set used_names {}
+dict for {cluster insts} $clusters {
+    set clock [expr {[dict exists $cluster_clock $cluster] ? [dict get $cluster_clock $cluster] : "none"}]
+    foreach inst $insts {
+        regexp {^spare_.+_(nand2|nor2|inv|ao21|oai21|mux2|xor2|buf|dly|flop|tielo|tiehi)[0-9]*$} [$inst getName] -> kind
+        if {$kind in {tielo tiehi}} {
+            continue
+        }
+        if {$kind eq "flop"} {
+            set used [expr {![tie_driven [$inst findITerm D]]}]
+        } else {
+            set used 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isInputSignal]} {
+                            set used 1
+                        }
+                    }
+                }
+            }
+        }
+        set key [list $kind $clock]
+        if {![dict exists $usage $key]} {
+            dict set usage $key {0 0}
+        }
+        lassign [dict get $usage $key] taken free
+        dict set usage $key [expr {$used ? [list [incr taken] $free] : [list $taken [incr free]]}]
+        if {$used} {
+            lappend used_names [$inst getName]
+        }
+    }
+}
+say ""
+say [format "%-8s %-14s %6s %6s" Kind "Cluster clock" Used Left]
+set all_used 0
+set all_left 0
+foreach key [lsort [dict keys $usage]] {
+    lassign [dict get $usage $key] taken free
+    say [format "%-8s %-14s %6d %6d" {*}$key $taken $free]
+    incr all_used $taken
+    incr all_left $free
+}
+say [format "%-23s %6d %6d" "All but ties" $all_used $all_left]
+if {[llength $used_names]} {
+    say "Used: [join [lsort $used_names] {, }]"
+}
+
 # Hold cells against the cell area with the spares and without them
 foreach {label area} [list "spares counted" $cell_area "spares left out" [expr {$cell_area - $spare_area}]] {
     set share [expr {100.0 * $hold_area / $area}]
