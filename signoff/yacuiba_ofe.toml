@@ -6,10 +6,19 @@
 include = "signoff/yacuiba_ofe.limits.toml"
 design = "designs/yacuiba_ofe.json"
 
+# Release 1.3 is the metal-only change of the release 1.2 top. Its netlist
+# is compared with rtl/ synthesized in the spare cells' functions, which
+# the change was patched from.
 [files]
-synth = "build/yacuiba_ofe/synth/yacuiba_ofe.v"
+synth = "build/release/yacuiba_ofe/synth/yacuiba_ofe.v"
 def   = "build/yacuiba_ofe/8_fill.def"
 gds   = "build/yacuiba_ofe/yacuiba_ofe.gds"
+
+# The same cells in the same places as in the release 1.2 top, rebuilt from
+# its commit and held to its DEF sum, fill cells too
+[frozen]
+start = "build/base/1.2/src/build/yacuiba_ofe/8_fill.def"
+keep  = ["base_layers"]
 
 # ==============================================================
 # Decks

@@ -4,7 +4,8 @@
 # --------------------------------------------------------------
 
 include = "signoff/ofe_tile.limits.toml"
-design = "designs/ofe_tile.json"
+# The trial RTL, with the case's module in place of its own in rtl/
+design = "tests/cases/eco/ofe_tile.json"
 
 # The layout of the metal-only stage, and the changed RTL synthesized in
 # spare-cell functions, which equiv compares it with
