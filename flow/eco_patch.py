@@ -700,7 +700,7 @@ class Patch:
                     continue
                 if (master is None and not (kind and kind.flop)) or (master is not None and cell["master"] != master):
                     continue
-                if clock is not None:
+                if clock is not None and master is None:
                     pins = self.release.instances[name][1]
                     root = clock_trace(self.release, sim, pins.get("CLK"))[0]
                     if root != clock:
@@ -835,7 +835,7 @@ class Patch:
     def gate(self, master, inputs, near):
         """A spare gate of this master on these release nets, and the new net that it drives."""
         places = [self.driver_place(one) for one in inputs.values() if one not in ("1'b0", "1'b1")]
-        spare, cluster = self.free_spare(master, centre(places + [near]) or near)
+        spare, cluster = self.free_spare(master, centre(places + [near]) or near, clock=self.gate_clock)
         output = self.new_net()
         self.connect(spare, self.release.cells[master].outputs[0], output)
         for pin, source in inputs.items():
@@ -940,6 +940,7 @@ class Patch:
         self.pair_registers()
         self.move_ties()
         self.gates, self.flops, self.relocated_nets, self.ending = [], [], {}, ""
+        self.gate_clock = None
 
         new_sim = self.simulate(self.new)
         release_sim = self.simulate(self.release)
@@ -1001,6 +1002,7 @@ class Patch:
                 raise SystemExit(f"eco_patch: output {name} changes its function, which this stage leaves to a new layout")
             instance, pin = old.rsplit("/", 1)
             self.ending = old
+            self.gate_clock = None
             net = self.new.instances[instance][1][pin]
             near = self.places.get(instance)
             self.connect(instance, pin, self.realize(net, new_sim, near, {}))
@@ -1054,6 +1056,10 @@ class Patch:
 
     def rewire_register(self, name, target, new_sim, spare=False):
         self.ending = name
+
+        # Gates come from clusters of the register's own clock
+        clock_pin = self.release.instances[target][1].get("CLK")
+        self.gate_clock = clock_trace(self.release, self.release_sim, clock_pin)[0] if clock_pin else None
         pins = self.new.instances[name][1]
         cell = self.new.cell(name)
         near = self.places.get(target)
