@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # handoff_sdc.tcl
-# Hand-off constraints with the reference pins written out
+# Hand-off constraints with clock arrivals as numbers
 # ----------------------------------------------------------------------------
 
 source flow/scripts/load.tcl
@@ -143,6 +143,16 @@ dict for {line call} $referenced {
     dict set arrivals $clock [list [get_full_name $pin] {*}[rising_arrival $clock $pin]]
 }
 
+# input -max waits for the late edge and -min for the early one, and an
+# output's required time counts from the early edge for setup and the late
+# one for hold
+proc converted_delay {command side delay early late} {
+    if {$command eq "set_input_delay"} {
+        return [expr {$side eq "-max" ? $delay + $late : $delay + $early}]
+    }
+    return [expr {$side eq "-max" ? $delay - $early : $delay - $late}]
+}
+
 # ============================================================================
 # Hand-off file
 # ============================================================================
@@ -189,11 +199,8 @@ proc number {value} {
     return [format %.3f $value]
 }
 
-# A rewritten port delay: the helper's words become the clock and the
-# register clock pin that the helper chose, and the delay stays as written.
-# A delay against the clock edge with the arrival added as a number would
-# lose the credit for the clock path that the port's register shares with
-# the reference register, which grows with the tree's insertion delay.
+# A rewritten port delay: the clock for the helper's words and the delay as
+# a number, in the column of the value it replaces
 proc rewrite_delay {command call} {
     global arrivals reference_variables
     lassign $call name clock pin sides delay
@@ -207,7 +214,18 @@ proc rewrite_delay {command call} {
     if {$variable eq ""} {
         error "can't find the reference words in: $command"
     }
-    return [list [string map [list "\{*\}\$$variable" "-clock $clock -reference_pin \[get_pins {$reference}\]"] $command]]
+    set command [string map [list "\{*\}\$$variable" "-clock $clock"] $command]
+
+    set result {}
+    foreach side $sides {
+        set value [format %-7s [number [converted_delay $name $side $delay $early $late]]]
+        if {![regexp -indices -- "$side\\s+(\\S+\[ \t\]*)" $command -> span]} {
+            regexp -indices -- "-clock $clock\\s+(\\S+\[ \t\]*)" $command -> span
+            set value "$side $value"
+        }
+        lappend result [string replace $command {*}$span "$value "]
+    }
+    return $result
 }
 
 # Comment lines of a paragraph, filled to 76 columns
@@ -228,9 +246,10 @@ proc comment {text} {
 proc arrival_comment {clock} {
     global arrivals corner
     lassign [dict get $arrivals $clock] reference early late
-    return [comment "The delays of $clock count from the clock pin of the reference register\
-        $reference, which $clock reaches at [number $early] ns early and [number $late] ns late at\
-        the $corner corner of this layout."]
+    return [comment "$clock reaches the reference register $reference at [number $early] ns early\
+        and [number $late] ns late at the $corner corner. The delays below count from the edge at the\
+        clock pin, so an input's maximum adds the late arrival and its minimum the early one,\
+        and an output's maximum takes off the early arrival and its minimum the late one."]
 }
 
 set kept {}
@@ -349,10 +368,14 @@ set header [concat [list ""] \
         $signed_def sha256 [string range $signed_hash 0 15]...). Make it again rather than edit it."] \
     [list "#"] \
     [comment "Sign-off counts the port budgets from the clock arrival at a register near the\
-        mean of this layout's tree. Here that register's clock pin is named as each delay's\
-        reference pin, so the file sources nothing and the timer credits each port path with\
-        the clock path that its register shares with the reference register, as sign-off does.\
-        Each corner has a file of its own, which a timing view of that corner reads."]]
+        mean of this layout's tree. Here they count from the edge at the clock pin, with that\
+        arrival added as a number, so the file sources nothing. The arrival differs by corner\
+        and SDC has no corner of its own, so each corner has a file of its own, which a timing\
+        view of that corner reads."] \
+    [list "#"] \
+    [comment "Sign-off credits an output with the clock path that its register shares with the\
+        reference register. A delay against the clock edge gets no such credit, so output\
+        slacks come out lower here by the early and late spread of that shared path."]]
 
 set footer [list \
     "" \
