@@ -13,15 +13,12 @@ set report_file $::env(CHECK_REPORT)
 array set suffix $corner_suffix($corner)
 set signoff_corner $suffix(stdcell)
 
-# Tolerances in ns. On release 1.0, with the sign-off run's parasitics as
+# Tolerance in ns. On release 1.0, with the sign-off run's parasitics as
 # the hand-off SPEF, paths that end at a register or macro timed within
-# 0.6 ps of sign-off at both levels, modes and corners. Paths that end at an
-# output timed 0.065 to 0.232 ns lower, by the credit for the clock path
-# that the output's register shares with the reference register, which a
-# delay against the clock edge cannot carry, and never higher.
-set inside_tolerance    0.002
-set output_tolerance    0.002
-set output_credit_limit 0.250
+# 0.6 ps of sign-off at both levels, modes and corners. Outputs, whose
+# delays now take the reference register's arrival as sign-off does, must
+# agree as closely.
+set tolerance 0.002
 
 set failed 0
 proc verdict {name pass text} {
@@ -222,9 +219,9 @@ foreach {side delay inside_kinds} {setup max {setup recovery} hold min {hold rem
     set reference [tcl::mathfunc::min {*}[lmap kind $inside_kinds {
         expr {[info exists signoff($kind)] ? $signoff($kind) : "Inf"}
     }]]
-    compare "$side inside" [dict get $worst inside] $reference $inside_tolerance $inside_tolerance
-    compare "$side outputs" [dict get $worst output] $signoff(output_$side) $output_credit_limit $output_tolerance
-    compare "$side" [worst_slack -$delay] $figure($side) $output_credit_limit $inside_tolerance
+    compare "$side inside" [dict get $worst inside] $reference $tolerance $tolerance
+    compare "$side outputs" [dict get $worst output] $signoff(output_$side) $tolerance $tolerance
+    compare "$side" [worst_slack -$delay] $figure($side) $tolerance $tolerance
 }
 
 finish

@@ -261,8 +261,9 @@ define handoff_sdc_fails
 	@echo "hand-off SDC check failed $(2), as it should"
 endef
 
-# The check must fail on the sign-off form, which sources the helper, and
-# on a copy of the hand-off file with 0.20 ns more hold uncertainty
+# The check must fail on the sign-off form, which sources the helper, on a
+# copy of the hand-off file with 0.20 ns more hold uncertainty, and on one
+# whose output maxima are 10 ps larger
 handoff-sdc-check-fails: $(HANDOFF_SDC_DIR)/ofe_tile/ofe_tile_func.sdc $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc \
     $(HANDOFF_DIR)/ofe_tile/ofe_tile.v $(HANDOFF_DIR)/ofe_tile/ofe_tile_slow.spef $(TILE_SIGNOFF_OUT)/report.json \
     flow/check_handoff_sdc.tcl
@@ -273,6 +274,12 @@ handoff-sdc-check-fails: $(HANDOFF_SDC_DIR)/ofe_tile/ofe_tile_func.sdc $(HANDOFF
 	@grep -q '^set_clock_uncertainty -hold  0.25 ' $(HANDOFF_SDC_CHECK_DIR)/wide_hold.sdc \
 	    || { echo "no hold uncertainty to widen in $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc"; exit 1; }
 	$(call handoff_sdc_fails,wide_hold,$(HANDOFF_SDC_CHECK_DIR)/wide_hold.sdc,hold inside)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); sys.stdout.write(re.sub(r"^(set_output_delay .*-max )([-0-9.]+)", \
+	    lambda match: match.group(1) + format(float(match.group(2)) + 0.010, ".3f"), text, flags=re.M))' \
+	    $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc > $(HANDOFF_SDC_CHECK_DIR)/late_outputs.sdc
+	@! cmp -s $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc $(HANDOFF_SDC_CHECK_DIR)/late_outputs.sdc \
+	    || { echo "no output maximum to move in $(HANDOFF_DIR)/ofe_tile/ofe_tile_func_slow.sdc"; exit 1; }
+	$(call handoff_sdc_fails,late_outputs,$(HANDOFF_SDC_CHECK_DIR)/late_outputs.sdc,setup outputs)
 
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-fails
 

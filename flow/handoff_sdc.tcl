@@ -143,14 +143,16 @@ dict for {line call} $referenced {
     dict set arrivals $clock [list [get_full_name $pin] {*}[rising_arrival $clock $pin]]
 }
 
-# input -max waits for the late edge and -min for the early one, and an
-# output's required time counts from the early edge for setup and the late
-# one for hold
+# Sign-off times the reference register's arrival as part of the port
+# delay, late with -max and early with -min, for inputs and outputs alike.
+# An output taken from the early edge for setup and the late one for hold
+# timed lower than sign-off by the whole spread of the reference
+# register's clock path, 0.2515 ns on the top of release 1.2.
 proc converted_delay {command side delay early late} {
     if {$command eq "set_input_delay"} {
         return [expr {$side eq "-max" ? $delay + $late : $delay + $early}]
     }
-    return [expr {$side eq "-max" ? $delay - $early : $delay - $late}]
+    return [expr {$side eq "-max" ? $delay - $late : $delay - $early}]
 }
 
 # ============================================================================
@@ -249,7 +251,8 @@ proc arrival_comment {clock} {
     return [comment "$clock reaches the reference register $reference at [number $early] ns early\
         and [number $late] ns late at the $corner corner. The delays below count from the edge at the\
         clock pin, so an input's maximum adds the late arrival and its minimum the early one,\
-        and an output's maximum takes off the early arrival and its minimum the late one."]
+        and an output's maximum takes off the late arrival and its minimum the early one, as\
+        sign-off times the reference register's arrival."]
 }
 
 set kept {}
@@ -371,11 +374,7 @@ set header [concat [list ""] \
         mean of this layout's tree. Here they count from the edge at the clock pin, with that\
         arrival added as a number, so the file sources nothing. The arrival differs by corner\
         and SDC has no corner of its own, so each corner has a file of its own, which a timing\
-        view of that corner reads."] \
-    [list "#"] \
-    [comment "Sign-off credits an output with the clock path that its register shares with the\
-        reference register. A delay against the clock edge gets no such credit, so output\
-        slacks come out lower here by the early and late spread of that shared path."]]
+        view of that corner reads."]]
 
 set footer [list \
     "" \
