@@ -242,6 +242,17 @@ if {$step eq "route"} {
     read_layout $eco_dir/trimmed.def
     set block [ord::get_db_block]
     set changes [read_changes]
+
+    # The metal fill is left out of this session, since the finish step
+    # redoes it about the new wires. Held as obstructions, fill shapes beside
+    # the spare cells left the router no access to some of their pins.
+    set fill_count 0
+    foreach fill [$block getFills] {
+        odb::dbFill_destroy $fill
+        incr fill_count
+    }
+    puts "ECO fill  $fill_count shapes left out of the route"
+
     set routed [dict create]
     foreach name [dict get $changes route] {
         dict set routed $name 1
