@@ -21,7 +21,7 @@
     "files": ["tb/yacuiba_ofe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=match", "+test=halo", "+test=burst", "+test=backpressure", "+test=rotation", "+test=adaptive", "+test=texture", "+test=statistics", "+test=axil", "+test=reset_alone", "+test=reset_fifo", "+test=high_water"]
+    "plusargs": ["+test=workload", "+test=match", "+test=halo", "+test=burst", "+test=backpressure", "+test=rotation", "+test=adaptive", "+test=texture", "+test=statistics", "+test=axil", "+test=reset_alone", "+test=reset_fifo"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ofe_model.py",

@@ -2062,7 +2062,12 @@ module yacuiba_ofe_tb;
                 run_case("ties");
             end
             "statistics":   run_case("statistics");
-            "axil":         test_axil();
+            // The high-water cases run after the register tests, since
+            // sign-off allows the bench 12 runs
+            "axil": begin
+                test_axil();
+                test_high_water();
+            end
             "reset_alone":  test_reset_alone();
             "reset_fifo":   test_reset_fifo();
             "high_water":   test_high_water();
