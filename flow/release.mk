@@ -86,14 +86,17 @@ $(BUILD)/ofe_tile/%: $(BASE_CHECKED)
 # The metal-only stage of eco.mk, run on the base top with the RTL of
 # rtl/ in place of a case, into a folder of its own. The top's folder then
 # takes the base top's files and the stage's database, netlist and GDS,
-# and keeps the synthesis of rtl/.
+# and keeps the synthesis of rtl/. The stage runs at the base's thread
+# count too, so that the released top repeats whatever the command line
+# gives.
 RELEASE_ECO_DIR := $(BUILD)/release
 RELEASE_TOP     := $(BUILD)/yacuiba_ofe/release.txt
-RELEASE_ECO      = $(SUBMAKE) ECO_DIR=$(RELEASE_ECO_DIR) ECO_CASES=flow/release ECO_RELEASE_yacuiba_ofe=$(BASE_BUILD)/yacuiba_ofe
+RELEASE_ECO      = $(SUBMAKE) THREADS=$(BASE_THREADS) ECO_DIR=$(RELEASE_ECO_DIR) ECO_CASES=flow/release \
+                   ECO_RELEASE_yacuiba_ofe=$(BASE_BUILD)/yacuiba_ofe
 
 $(eval $(call content_stamp,release-top,$(TOP_SYNTH_FILES) $(TILE_VIEWS) tools/synth_patch.tcl flow/eco_patch.py \
     flow/eco_def.py flow/eco_gds.py flow/scripts/eco_metal.tcl flow/scripts/load.tcl flow/scripts/gds_top.py flow/eco.mk,\
-    $(SYNTH_VERSION) $(PNR_VERSION) $(BASE_COMMIT)))
+    $(SYNTH_VERSION) $(PNR_VERSION) $(BASE_COMMIT) $(BASE_THREADS)))
 
 $(RELEASE_TOP): $(STAMPS)/release-top.sha256 $(BASE_CHECKED)
 	@rm -f $@
@@ -192,4 +195,22 @@ revision-report-base-fails: $(BASE_CHECKED) flow/revision_report.tcl
 
 CI_RELEASE_STEPS      := base-check-fails
 SIGNOFF_RELEASE_STEPS := base-check-fails revision-report-base-fails gds-layers gds-layers-fails mutants-high-water \
-                         eco-ofe_tile
+                         eco-picture eco-ofe_tile
+
+# ============================================================================
+# Picture of the change
+# ============================================================================
+
+# The top's changed nets in one colour and the spares that they join in
+# another, about the register block
+$(IMAGE_DIR)/yacuiba_ofe_metal_revision.png: $(RELEASE_TOP) flow/scripts/picture_eco.tcl
+	@mkdir -p $(@D)
+	LEVEL=yacuiba_ofe PICTURE_DEF=$(BUILD)/yacuiba_ofe/$(FINAL_STAGE).def PICTURE_FILE=$@ \
+	    PICTURE_LEFS="$(TILE_VIEW_DIR)/ofe_tile.lef" PICTURE_CHANGES=$(RELEASE_ECO_DIR)/yacuiba_ofe/changes_routed.txt \
+	    $(PICTURE_WINDOW) flow/scripts/picture_eco.tcl > $(BUILD)/yacuiba_ofe/picture_eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/yacuiba_ofe/picture_eco.log; exit 1; }
+	$(PICTURE_PALETTE) $@ -colors 64 PNG8:$@
+
+eco-picture: $(IMAGE_DIR)/yacuiba_ofe_metal_revision.png
+
+.PHONY: eco-picture
