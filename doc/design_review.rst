@@ -161,3 +161,35 @@ ER-5   medium    A spare flop of the wrong clock makes a new     Each spare flop
                  crossing on the event link or the register      around it; clusters on ``sensor_clk`` and       the top
                  block                                           ``axil_clk`` at the top
 =====  ========  ==============================================  ==============================================  ==================================
+
+4. Findings of the release 1.3 review
+=====================================
+
+The plan for the first functional change in metal only, the HIGH_WATER flag
+on the release 1.2 base layers, was read against the landed design before
+release 1.3. The following table gives each finding, its fix and the test or
+run that covers it.
+
+=====  ========  ==============================================  ==============================================  ==================================
+ID     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==================================
+MR-1   high      The metal-only stage starts from a top built    The base is rebuilt by release 1.2's own        run 025: base rebuilt from the
+                 from ``rtl/``, which now holds the flag, so     sources and flow from the commit's history;     history, both DEF sums equal;
+                 the patch finds no change and ``[frozen]``      ``rtl/`` holds the changed function, which      ``[frozen]`` against the rebuilt
+                 compares with a new top                         ``equiv`` proves on the changed top             release 1.2 top
+MR-2   high      Layouts repeat only at one thread count, so a   The base is built at 6 threads whatever the     ``make base-check-fails``: a
+                 default build places another base, and GDS      command line gives, both DEF sums are           planted DEF sum and a missing
+                 files differ in their date records              committed and the build stops before the        commit both stop the build; the
+                                                                 stage on a difference; GDS is compared layer    GDS comparison fails a planted
+                                                                 by layer                                        poly shape
+MR-3   medium    An asynchronous or raw-reset clear of the       The flag clears through its data input with     bench ``test=high_water``: reads
+                 flag returns a partly cleared status word       the synchronized core reset, in the cycle of    in each cycle around a core reset
+                                                                 the level; its spare's reset pin stays tied
+MR-4   medium    Re-arming the flag with ``CLEAR[0]`` wipes      ``CLEAR[1]`` clears the flag alone from its     bench ``test=high_water``: each
+                 the counters                                    own ``axil_clk`` strobe flop; the interface     bit alone, both, and a clear
+                                                                 states a read that meets the clear              against a high level
+MR-5   medium    A new register takes the first free spare,      The stage aims a new register at the centre     run 025: flag 151 um and strobe
+                 1,100 um away across the FIFO                   of its data cone's and loads' registers and     171 um from their aims; each new
+                                                                 reports each new net's length, layers and       net's length, layers and antenna
+                                                                 antenna ratio before detailed routing           ratio in the stage's record
+=====  ========  ==============================================  ==============================================  ==================================

@@ -271,17 +271,24 @@ Run               Coverage                                    Check             
 ``statistics``    3,900 events for 490 us in one slice, so    ``TILE_MATCHES_*`` and                    DR-6
                   that each tile makes 256 to 511 matches     ``MEAN_DISTANCE`` against the stream,
                   and the summed matches exceed 1,024         counters
-``axil``          reset values, field masks, byte strobes,    responses and read values, counters of    DR-7, HR-8
-                  read-only and unmapped addresses, address   back-to-back events, clears fitting one
+``axil``          reset values, field masks, byte strobes,    responses and read values, counters of    DR-7, HR-8,
+                  read-only and unmapped addresses, address   back-to-back events, clears fitting one   MR-3, MR-4
                   without data, held responses, write and     fixed latency in every trial, a read
                   read of one register in one cycle, 16       presented with the release of
                   clears in a random word stream, reads       ``axil_rst_n`` taken on the third
                   presented as ``axil_rst_n`` rises, ``ID``   ``axil_clk`` edge. ``ID`` reads
-                  written with all strobes (all ones, its     0x0FE0_1200 with OKAY, every write to
+                  written with all strobes (all ones, its     0x0FE0_1201 with OKAY, every write to
                   inverted value, ``CLEAR``'s pattern) and    it gets SLVERR and leaves ``ID``, the
-                  with byte 0 alone, offsets from 0x50 up     writable registers and the counters as
-                                                              they were, and 0x50 and above give
-                                                              DECERR with data 0
+                  with byte 0 alone, offsets from 0x50 up;    writable registers and the counters as
+                  then the HIGH_WATER cases: the FIFO held    they were, and 0x50 and above give
+                  by a ``THRESHOLD`` of 1 and stepped one     DECERR with data 0. HIGH_WATER: 0 up
+                  event at a time through 383 and 384, each   to 383 and 1 from 384, kept as the
+                  ``CLEAR`` bit alone and both, ``CLEAR[1]``  level falls and over sensor and
+                  without byte 0, clears against a level of   ``axil_rst_n`` resets, cleared only by
+                  384 or more at measured distances, reads    ``CLEAR[1]`` and the core reset, reads
+                  at each core-clock phase of a core reset,   of each clear distance as the
+                  a sensor reset alone                        interface states, the whole word of
+                                                              before a core reset or 0
 ``reset_alone``   each reset alone in mid-traffic with an     ``ev_ready``, handshake outputs,          DR-8, SR-4
                   access right after it, ``axil_rst_n``       configuration kept or reset, counters 0
                   before both kinds of ``core_clk`` edge,     in reset, read returns the old value or
@@ -315,9 +322,14 @@ Figure                            Measurement
 ===================
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic at each level, and runs every run of the bench on each. The
-survivors of the current draw and their answers are given in the following
-table.
+control logic at each level, and runs every run of the bench on each. Since a
+draw can miss the lines of a late change, ``make mutants-high-water`` also
+runs 13 hand-made mutants of the HIGH_WATER and ``CLEAR[1]`` lines (the
+threshold at 383 and 385, the flag not sticky, each clear lost or widened,
+the read bit moved or tied, ``ID_METAL`` back to 0) against the
+``high_water`` and ``axil`` runs, in a scratch copy of ``rtl/``; the bench
+kills all 13. The survivors of the current draw and their answers are given
+in the following table.
 
 =====  ======================================================  ================
 Level  Mutant                                                  Answer
