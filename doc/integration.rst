@@ -46,12 +46,14 @@ times it against the routed layout of the same corner.
 
 The constraints come as one file for each mode and corner
 (``LEVEL_MODE_CORNER.sdc``), which sources nothing. Their port delays count
-from the clock edge and hold the routed level's clock arrival at that corner
-as numbers. ``make handoff-sdc-check`` times them on the hand-off views and
-the kit's libraries alone and compares with the last whole sign-off run. On
-the release 1.1 layouts (run 021) paths into registers and macros matched
-within 0.6 ps, and paths to outputs timed 0.065 to 0.243 ns lower, since a
-delay against the clock edge takes no credit for a shared clock path.
+from the clock edge and hold the clock arrival of the routed level's
+reference register at that corner as numbers, which sign-off takes late with
+a maximum and early with a minimum, inputs and outputs alike.
+``make handoff-sdc-check`` times them on the hand-off views and the kit's
+libraries alone and compares with the last whole sign-off run, every end
+within 2 ps. Up to release 1.2 the outputs took the other arrival and timed
+lower than sign-off by the reference register's early and late spread, up to
+0.2515 ns on the release 1.2 top (run 025).
 
 The views of the following table are built by ``make handoff``, which run
 021 ran on the release 1.1 layouts in its clean ``make signoff``; the column
@@ -710,10 +712,116 @@ with ``keep = ["base_layers"]`` then holds the changed layout to the
 release, and the routed clock check, flat timing and the fill bound are run
 again.
 
-13. Open items
+13. Metal revision 1 (release 1.3)
+==================================
+
+Release 1.3 is metal revision 1 of the release 1.2 base layers. It adds one
+function to the top, the sticky flag HIGH_WATER in ``FIFO_LEVEL[31]`` with
+its clear bit ``CLEAR[1]`` (interface description, sections 2 and 4), and
+moves bit 0 of the metal revision to its tie-high, so ``ID`` reads
+0x0FE0_1201. The tile is release 1.2's tile, unchanged to the bit, and so are
+its views. Software can tell the revisions apart by ``ID``: HIGH_WATER and
+``CLEAR[1]`` are present when MAJOR is 0x12 and METAL is 1 or more. On
+release 1.2, bit 31 of ``FIFO_LEVEL`` reads 0 and a write of ``CLEAR[1]``
+does nothing.
+
+Software that sets the slice threshold reads ``FIFO_LEVEL`` at the end of
+each interval. Bit 31 set means that the FIFO held 384 events or more at some
+time since the last clear, and a write of 0x2 to ``CLEAR`` re-arms the flag
+without clearing the status counters.
+
+13.1 Base
+---------
+
+The base layers are rebuilt from the repository's history by release 1.2's
+own sources and flow at the thread count that release was built with, 6,
+whatever the command line gives (``make base``, ``flow/base.sh``). The build
+stops before the metal-only stage when either level's ``8_fill`` DEF differs
+from the sums committed in ``flow/base/release_1.2.sha256``, or when the
+commit is not in the history. The following table gives the sums.
+
+===============  ====================================================================
+Level            sha256 of ``8_fill.def``, release 1.2 (commit ``56c43dd``)
+===============  ====================================================================
+``ofe_tile``     ``f41aee3e4a9b03c7dab4a1e0eed9d393cbb1480680c1e87075ed3af96f95a5d1``
+``yacuiba_ofe``  ``2df271cb4d654d96bf9903a10df1a9e13c18b1384e841d05ff10ea246f710411``
+===============  ====================================================================
+
+The top's sign-off configuration holds the release 1.3 top to that rebuilt
+release 1.2 top with ``[frozen]`` and ``keep = ["base_layers"]``, so the same
+cells stand in the same places, fill cells included.
+
+13.2 Spares used
+----------------
+
+The change took 9 of the top's 240 spare cells (ties not counted), as the
+following table gives from ``make spare-report``. The flag is a ``core_clk``
+spare flop of the register-block cluster beside the status counters, 151 um
+from the centre of the registers of its data cone and its load, and the
+``CLEAR[1]`` strobe an ``axil_clk`` spare flop 171 um from its own centre.
+Both flops were on their clock's tree and in their scan chains already, and
+their reset pins stay on their ties, since the flag clears through its data
+input.
+
+=====================  ==========  ==============================================
+Use                    Clock       Spares
+=====================  ==========  ==============================================
+HIGH_WATER             core_clk    ``spare_regs_core0_flop0``; the AND-OR and
+                                   OR-AND-invert gates of ``regs_core0`` and a
+                                   NOR gate of ``regs_core1``
+``CLEAR[1]`` strobe    axil_clk    ``spare_regs_axil2_flop0``; an inverter, a NAND
+                                   and a NOR gate of ``regs_axil2``
+Read data bit 31       axil_clk    one AND-OR gate of ``regs_axil0`` on the data
+                                   of ``s_axil_rdata[31]``
+=====================  ==========  ==============================================
+
+The spares left are 231 gates and flops, 14 of the 16 spare flops among
+them.
+
+13.3 Masks
+----------
+
+A layer-by-layer comparison of the two top GDS files (``make gds-layers``),
+by shapes in each cell with the via cells written out where they are
+placed, gives the mask layers of metal revision 1 with their shape counts in the
+following table (run 025). TopMetal2, TopVia2 and every base layer (Activ, GatPoly, Cont,
+the implants, NWell and the Activ and poly fill) show no difference, and no
+placed cell changed.
+
+=================  ============  ============  ===========  =========
+Layer              Release 1.2   Release 1.3   Removed      Added
+=================  ============  ============  ===========  =========
+Metal1             166,399       166,392       59           52
+Via1               154,551       154,549       36           34
+Metal2             403,733       403,768       122          157
+Via2               139,333       139,364       18           49
+Metal3             228,407       228,570       36           199
+Via3               57,492        57,544        2            54
+Metal4             64,142        64,286        3            147
+Via4               199,380       199,420       0            40
+Metal5             47,525        47,634        0            109
+TopVia1            19,672        19,698        0            26
+TopMetal1          12,621        12,682        0            61
+Fill, Metal1       24,414        24,412        2            0
+Fill, Metal2       116,638       116,619       22           3
+Fill, Metal3       112,441       112,377       87           23
+Fill, Metal4       107,211       107,153       126          68
+Fill, Metal5       114,129       114,036       99           6
+Fill, TopMetal1    12,619        12,602        37           20
+=================  ============  ============  ===========  =========
+
+14. Open items
 ==============
 
 The following items are open for the integration.
+
+* Release 1.3 is not declared: its clean ``make signoff`` (run 026) had not
+  ended when these notes were written.
+* On the release 1.3 top the routed clock check reads 2.984 ns of insertion
+  and 0.481 ns (slow) and 0.386 ns (fast) of skew, within the limits, against
+  2.660, 0.478 and 0.286 ns on the release 1.2 top, with no clock wire
+  changed; the check estimates from placement and the cause of the
+  difference was not found.
 
 * The fill is not in the parasitic views, and its effect is bounded by
   run 024's extraction with grounded fill, at each level and flat (setup at

@@ -364,3 +364,21 @@ Top::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF FAIL yacuiba_ofe (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+Run 026, release 1.3 candidate ``6cead24``
+==========================================
+
+The tile's whole run of the clean ``make signoff``, and the top's checks that
+had ended when the session's work was committed (the top's run had not
+ended):
+
+.. code-block:: text
+
+   SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  frozen       1 of 1 items passed, 210 s
+   PASS  slack        42 of 42 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 1946 s
+   PASS  lvs          11 of 11 items passed, 1966 s
+   PASS  routing      6 of 6 items passed, 2438 s
+   PASS  gatesim      24 of 24 items passed, 3443 s
