@@ -17,4 +17,7 @@ on ``axil_clk`` by one term, with the same enable, so that the register
 stays on its gated leaf and takes its new data from spare gates of the
 register block's cluster. Together with the tile case, which takes a spare
 flop, the two cases use every kind of edit that the stage makes. The change
-is made for the trial only and is not part of the RTL in ``rtl/``.
+is made for the trial only and is not part of the RTL in ``rtl/``. The case's
+module is that of release 1.2, whose commit ``56c43dd`` runs it. From
+release 1.3 on, ``rtl/`` adds the HIGH_WATER ports to the register block, so
+the case no longer fits the present top and is not run.
