@@ -14,8 +14,8 @@ when the top's design check was seen to fail on the bench's 13th run in the
 working checkout, and one from ``d04fe01`` when the record's cell count was
 seen to fail with the patch synthesis as the top's synthesized netlist
 (``signoff/yacuiba_ofe.toml``, run 025). This record gives what had ended
-when the session's work was committed; the run does not outlive the
-session, so release 1.3 is not declared and the run is to be made again.
+when the work was committed; the run does not outlive the session, so
+release 1.3 is not declared and the run is to be made again.
 
 Ended
 =====
@@ -28,24 +28,37 @@ The base rebuild held both DEF sums (1,120 s). The tile's whole run:
 
 in 4,201 s. The top was built in 207 s, to the DEF sha256
 ``ea8367c7fde734b6fecd7e9eb4510c0b0d346cd8557ecc21e05e61d386aa5ad6``, the
-same as in the working checkout at 4 and at 6 threads. The top's whole run
-had passed, in this order: lock, size, design (14 of 14), structure,
-crossings (5 of 5), placement, antenna, parasitics, electrical (19 of 19),
-slack (42 of 42), corners, frozen (``base_layers``), rtl, clocks,
-constrained, exceptions, sdc, equiv (6 of 6), lvs (11 of 11), routing,
-macros, power, ir and gatesim (24 of 24), with no check failed.
+same as in the working checkout at 4 and at 6 threads. The top's whole run,
+in 4,294 s:
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed          base_layers: 0 changes
+   PASS  drc          3 of 3 items passed          ran 590 KLayout rules, density
+   PASS  mutants      2 of 2 items passed          30 of 30 caught; 18 of 20 caught
+   PASS  coverage     3 of 3 items passed          98.736 % lines, 98.529 % branches
+   PASS  record       19 of 19 items passed        synth_cells 7475, recorded as 7464 (within 149)
+   SIGNOFF PASS yacuiba_ofe: 32 passed; not applicable: rebuilt, faults
+
+Every recorded figure was within 2% (wire length 1.3311e+06 um against
+1.3278e+06, timed endpoints 11,223 against 11,219, power 60.765 mW), so
+``runs/signoff.csv`` was not written again. The scripts then passed, each
+with its failing case where it has one: floorplan checks of the placed and
+routed layouts, the routed clock check, scan shift and reset checks of both
+levels, the layout checks, flat timing (``func`` slow setup +0.788 ns, fast
+hold +0.102 ns; ``shift`` +8.098 ns, +0.102 ns), the fill bound at each
+level (53 s) and flat (43 s).
 
 Not ended
 =========
 
-The top's bench, mutant, coverage, DRC, levels and record checks, and
-every project script after the two whole runs: layout and floorplan checks,
-clock check, scan and reset checks, flat timing, fill bound, density, spare
-and revision reports, hand-off views and their checks, the hand-off
-constraints' check of the top, the strict antenna deck, the base and GDS
-comparisons and their failing cases, the hand mutants, the picture of the
-change and the tile trial with its whole sign-off run. Run 025 gives those
-that ran in the working checkout on the same layouts.
+The density report and every step after it: the spare and revision
+reports, the spare maps, the hand-off views of release 1.3 with the view
+checks and the hand-off constraints' check of the top, the strict antenna
+deck, the base and GDS comparisons with their failing cases, the hand
+mutants, the picture of the change and the tile trial with its whole
+sign-off run. Run 025 gives those that ran in the working checkout on the
+same layouts.
 
 The tile trial (``tests/cases/eco/ofe_tile.toml``) ran in the working
 checkout at ``6cead24``: the stage routed at the first attempt with the fill

@@ -56,7 +56,7 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 023  ``f6513ac``         both          ECO, frozen    +0.80     0         +0.11     0         -    unchanged
 024  ``56c43dd``         both          sign-off       +0.27     0         +0.11     0         0    349,805 (tile)
 025  ``784af14``         top           ECO, sign-off  +0.80     0         +0.11     0         0    unchanged
-026  ``6cead24``         both          sign-off       +0.27     0         +0.11     0         -    unchanged
+026  ``6cead24``         both          sign-off       +0.80     0         +0.11     0         0    unchanged
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -89,5 +89,5 @@ Run    Record                                      Decision
 023    ``023_metal_eco.rst``                       metal-only ECO stage tried on both levels
 024    ``024_release.rst``                         release 1.2: clean make signoff at both levels
 025    ``025_metal_revision.rst``                  metal revision 1 on the rebuilt base; stage and hand-off fixes
-026    ``026_release_candidate.rst``               release 1.3 candidate: tile SIGNOFF PASS, top run not ended
+026    ``026_release_candidate.rst``               release 1.3 candidate: SIGNOFF PASS at both levels, scripts not ended
 =====  ==========================================  =====================================================

@@ -368,9 +368,7 @@ Top::
 Run 026, release 1.3 candidate ``6cead24``
 ==========================================
 
-The tile's whole run of the clean ``make signoff``, and the top's checks that
-had ended when the session's work was committed (the top's run had not
-ended):
+The whole runs of the clean ``make signoff``:
 
 .. code-block:: text
 
@@ -382,3 +380,7 @@ ended):
    PASS  lvs          11 of 11 items passed, 1966 s
    PASS  routing      6 of 6 items passed, 2438 s
    PASS  gatesim      24 of 24 items passed, 3443 s
+   PASS  drc          3 of 3 items passed, 3128 s
+   PASS  mutants      2 of 2 items passed, 4287 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS yacuiba_ofe: 32 passed; not applicable: rebuilt, faults
