@@ -265,6 +265,14 @@ The top's whole sign-off run in the working checkout failed ``design``
 the ``axil`` run, which passes (``BENCH PASS``, 3.0 s), and ``+test=high_water``
 stays for the 13 hand mutants, all of which the bench kills.
 
+Pictures
+========
+
+``doc/images/yacuiba_ofe_routed.png`` shows the release 1.3 top (DEF
+``ea8367c7...``), drawn by ``flow/scripts/picture.tcl`` with the command of
+``make pictures``, run directly so that make did not read the stage stamps;
+``doc/images/yacuiba_ofe_metal_revision.png`` is made by ``make eco-picture``.
+
 Not run here
 ============
 
