@@ -816,9 +816,8 @@ Fill, TopMetal1    12,619        12,602        37           20
 The following items are open for the integration.
 
 * Release 1.3 is not declared: its clean ``make signoff`` (run 026) gave
-  SIGNOFF PASS at both levels but had not ended its scripts, the hand-off
-  views of release 1.3 and their checks among them, when these notes were
-  written.
+  SIGNOFF PASS at both levels and passed the hand-off views and their
+  checks, but had not ended its last scripts when these notes were written.
 * On the release 1.3 top the routed clock check reads 2.984 ns of insertion
   and 0.481 ns (slow) and 0.386 ns (fast) of skew, within the limits, against
   2.660, 0.478 and 0.286 ns on the release 1.2 top, with no clock wire

@@ -47,18 +47,30 @@ with its failing case where it has one: floorplan checks of the placed and
 routed layouts, the routed clock check, scan shift and reset checks of both
 levels, the layout checks, flat timing (``func`` slow setup +0.788 ns, fast
 hold +0.102 ns; ``shift`` +8.098 ns, +0.102 ns), the fill bound at each
-level (53 s) and flat (43 s).
+level and flat, the density report (1,762 s), the spare and revision reports
+and maps, ``make handoff`` (30 views), the view checks, the hand-off
+constraints' check in its eight sessions and its failing cases, the strict
+antenna deck (1,656 s) and the base check's failing cases. The top's outputs
+in the hand-off constraints' check:
+
+.. code-block:: text
+
+   yacuiba_ofe func slow   pass  setup outputs   hand-off  1.6229  sign-off  1.6229  difference +0.0000 ns
+   yacuiba_ofe func slow   pass  hold outputs    hand-off  0.8389  sign-off  0.8388  difference +0.0000 ns
+   yacuiba_ofe func fast   pass  setup outputs   hand-off  3.0140  sign-off  3.0137  difference +0.0003 ns
+   yacuiba_ofe func fast   pass  hold outputs    hand-off  0.2761  sign-off  0.2763  difference -0.0003 ns
+   yacuiba_ofe shift slow  pass  setup outputs   hand-off 27.4129  sign-off 27.4130  difference -0.0001 ns
+   yacuiba_ofe shift fast  pass  hold outputs    hand-off  0.2760  sign-off  0.2763  difference -0.0003 ns
+
+In release 1.2's clean run the same check had failed these outputs by
+0.2515 ns (run 025).
 
 Not ended
 =========
 
-The density report and every step after it: the spare and revision
-reports, the spare maps, the hand-off views of release 1.3 with the view
-checks and the hand-off constraints' check of the top, the strict antenna
-deck, the base and GDS comparisons with their failing cases, the hand
-mutants, the picture of the change and the tile trial with its whole
-sign-off run. Run 025 gives those that ran in the working checkout on the
-same layouts.
+The GDS comparison with its failing case, the hand mutants, the picture of
+the change and the tile trial with its whole sign-off run. Run 025 gives
+the first three as run in the working checkout on the same layouts.
 
 The tile trial (``tests/cases/eco/ofe_tile.toml``) ran in the working
 checkout at ``6cead24``: the stage routed at the first attempt with the fill
