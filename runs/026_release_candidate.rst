@@ -50,7 +50,10 @@ hold +0.102 ns; ``shift`` +8.098 ns, +0.102 ns), the fill bound at each
 level and flat, the density report (1,762 s), the spare and revision reports
 and maps, ``make handoff`` (30 views), the view checks, the hand-off
 constraints' check in its eight sessions and its failing cases, the strict
-antenna deck (1,656 s) and the base check's failing cases. The top's outputs
+antenna deck (1,656 s), the failing cases of the base check and of the
+revision report, the GDS comparison (222 s, the same report as run 025's)
+and its failing case (245 s), the hand mutants (114 s) and the picture of
+the change. The top's outputs
 in the hand-off constraints' check:
 
 .. code-block:: text
@@ -68,9 +71,8 @@ In release 1.2's clean run the same check had failed these outputs by
 Not ended
 =========
 
-The GDS comparison with its failing case, the hand mutants, the picture of
-the change and the tile trial with its whole sign-off run. Run 025 gives
-the first three as run in the working checkout on the same layouts.
+The last step, ``eco-ofe_tile``: the tile trial with its whole sign-off
+run.
 
 The tile trial (``tests/cases/eco/ofe_tile.toml``) ran in the working
 checkout at ``6cead24``: the stage routed at the first attempt with the fill
