@@ -22,6 +22,15 @@ foreach cell $macro_cells {
 foreach {block_cell lef} [block_lefs] {
     read_lef $lef
 }
+
+# The technology LEF's cut resistances, with which sign-off extracts: the
+# stage databases hold the flow's tenth of them
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cut_resistance [$layer getName] [$layer getResistance]
+    }
+}
 foreach corner {slow fast} {
     array set suffix $corner_suffix($corner)
     read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix(stdcell).lib
@@ -38,15 +47,65 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# A routed stage is timed on its extracted parasitics
-if {[file exists $build_dir/$stage.spef]} {
-    read_spef $build_dir/$stage.spef
-} else {
-    estimate_parasitics -placement
-}
-
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+
+# The tree stage is timed on wires estimated from placement. A routed stage
+# is timed on parasitics extracted here from its own wires with the kit's
+# rules, whose capacitance sign-off takes times 1.12 at the slow corner and
+# 0.88 at the fast one. Estimates from placement depend on what the database
+# carries besides its wires (a database written by the metal-only stage read
+# 0.32 ns more insertion than its base with the same clock wires), so a
+# routed stage whose clock nets have no wires fails.
+if {$stage eq "5_htree"} {
+    estimate_parasitics -placement
+    puts "Parasitics estimated from placement ($stage)"
+} else {
+    set unrouted {}
+    set clock_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        incr clock_nets
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {$clock_nets == 0 || [llength $unrouted] > 0} {
+        puts "Clock check FAILED: $stage has [llength $unrouted] of $clock_nets clock nets without wires,\
+            such as [lrange $unrouted 0 4]"
+        exit 1
+    }
+    dict for {name ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    set spef $build_dir/clock_check.spef
+    write_spef $spef.raw
+    foreach corner {slow fast} scale {1.12 0.88} {
+        set input  [open $spef.raw]
+        set output [open $spef.$corner w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+1(\.0*)?\s+PF\s*$} $line]} {
+                set line "*C_UNIT $scale PF"
+                incr scaled
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        if {$scaled != 1} {
+            puts "Clock check FAILED: the extracted parasitics have no capacitance unit of 1 PF to scale"
+            exit 1
+        }
+        read_spef -corner $corner $spef.$corner
+    }
+    file delete $spef.raw
+    puts "Parasitics extracted from the wires of $stage: $clock_nets clock nets, all routed"
+}
 
 # ----------------------------------------------------------------------------
 # Arrivals

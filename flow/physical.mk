@@ -199,9 +199,24 @@ clock-check-fails: $(CLOCK_CHECK_DEPS) tests/fixtures/bad_clock_limits.tcl
 	    tail -20 $(BUILD)/yacuiba_ofe/clock_check_fails.log; echo "clock check stopped without a verdict"; exit 1; \
 	fi
 
-.PHONY: clock-check clock-check-routed clock-check-fails
+# The routed check must fail on a database whose clock nets have no wires:
+# the tree stage's database under the routed stage's name
+clock-check-routed-fails: $(CLOCK_CHECK_DEPS) $(CLOCK_LIMITS)
+	@mkdir -p $(BUILD)/yacuiba_ofe/clock_check_unrouted
+	@ln -sfn $(abspath $(BUILD)/yacuiba_ofe/5_htree.odb) $(BUILD)/yacuiba_ofe/clock_check_unrouted/$(FINAL_STAGE).odb
+	@if $(call level_environment,yacuiba_ofe) BUILD_DIR=$(BUILD)/yacuiba_ofe/clock_check_unrouted CLOCK_LIMITS=$(CLOCK_LIMITS) \
+	        CLOCK_STAGE=$(FINAL_STAGE) $(PNR) flow/check_clock.tcl > $(BUILD)/yacuiba_ofe/clock_check_routed_fails.log 2>&1; then \
+	    echo "routed clock check passed a database without clock wires"; exit 1; \
+	elif grep -q 'Clock check FAILED: .* clock nets without wires' $(BUILD)/yacuiba_ofe/clock_check_routed_fails.log; then \
+	    grep FAILED $(BUILD)/yacuiba_ofe/clock_check_routed_fails.log; \
+	    echo "routed clock check failed the database without clock wires, as it should"; \
+	else \
+	    tail -20 $(BUILD)/yacuiba_ofe/clock_check_routed_fails.log; echo "routed clock check stopped without a verdict"; exit 1; \
+	fi
 
-yacuiba_ofe-final: yacuiba_ofe-route yacuiba_ofe-gds clock-check clock-check-routed clock-check-fails \
+.PHONY: clock-check clock-check-routed clock-check-fails clock-check-routed-fails
+
+yacuiba_ofe-final: yacuiba_ofe-route yacuiba_ofe-gds clock-check clock-check-routed clock-check-fails clock-check-routed-fails \
     $(IMAGE_DIR)/yacuiba_ofe_clock.png
 
 .PHONY: yacuiba_ofe-final
