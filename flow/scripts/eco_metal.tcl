@@ -297,7 +297,10 @@ if {$step eq "route"} {
     # ------------------------------------------------------------------------
 
     set cells_before [llength [$block getInsts]]
-    set eco_route_seconds 120
+    # The routes are held to counts of iterations, not to times: a time limit
+    # ended the first route at the 21st to the 26th iteration as the machine's
+    # load went, and so gave other wires from the same inputs
+    set eco_route_iterations 10
     set_routing_layers -signal $signal_layers -clock $clock_layers
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -370,7 +373,7 @@ if {$step eq "route"} {
     if {[info exists route_threads]} {
         set_thread_count $route_threads
     }
-    detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 -droute_time_limit $eco_route_seconds
+    detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
     # A net that only lost pins may still lie in the way of a new pin, named
     # in a violation or within a micron of one; it is routed again too.
@@ -422,7 +425,7 @@ if {$step eq "route"} {
             dict set routed $name 1
         }
         global_route -verbose
-        detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 -droute_time_limit [expr {4 * $eco_route_seconds}]
+        detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
     }
     set file [open $eco_dir/changes_routed.txt w]
     foreach name [dict keys $routed] {
