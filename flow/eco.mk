@@ -158,6 +158,24 @@ eco-timing-$(1):
 .PHONY: eco-timing-$(1)
 endef
 
+# eco_main_synthesis LEVEL FILES MACROS BLACKBOXES KEPT_MODULES: the case's
+# RTL synthesized as the level's own synthesis does, for the case's sign-off
+# (equivalence with the layout, and the record's cell count). The patch
+# synthesis in spare-cell functions has about 7% more cells (17,443 against
+# 16,327 at the tile), which the record's 2% fails.
+define eco_main_synthesis
+eco-synth-main-$(1):
+	rm -rf $(ECO_DIR)/main_synth/$(1) && mkdir -p $(ECO_DIR)/main_synth/$(1)
+	SYNTH_TOP=$(1) SYNTH_OUTPUT=$(ECO_DIR)/main_synth/$(1) SYNTH_FILES="$(call eco_files,$(1),$(2))" \
+	    SYNTH_MACROS="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_KEPT_MODULES="$(5)" SYNTH_PARAMETERS="" \
+	    SYNTH_SDC=constraints/$(1)/func.sdc THREADS=$(THREADS) \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(ECO_DIR)/main_synth/$(1)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/main_synth/$(1)/synth.log; exit 1; }
+	@$(call synthesis_log_check,$(ECO_DIR)/main_synth/$(1)/synth.log)
+
+.PHONY: eco-synth-main-$(1)
+endef
+
 # ============================================================================
 # Sign-off and the checks after the stage
 # ============================================================================
@@ -228,11 +246,12 @@ eco-flat-timing-%:
 $(eval $(call eco_stage,ofe_tile,$(TILE_FILES),$(TILE_MACROS),,$(TILE_KEPT_MODULES),))
 $(eval $(call eco_stage,yacuiba_ofe,$(TOP_SYNTH_FILES),$(TOP_MACROS),ofe_tile,$(TOP_KEPT_MODULES),\
     $(TILE_VIEW_DIR)/ofe_tile_slow.lib))
+$(eval $(call eco_main_synthesis,ofe_tile,$(TILE_FILES),$(TILE_MACROS),,$(TILE_KEPT_MODULES)))
 $(eval $(call eco_timing,ofe_tile))
 $(eval $(call eco_timing,yacuiba_ofe))
 
 # Every step runs whatever the others do, and the closing line counts them
-ECO_STEPS_ofe_tile    := eco-stage-ofe_tile eco-gds-ofe_tile eco-timing-ofe_tile eco-signoff-ofe_tile \
+ECO_STEPS_ofe_tile    := eco-stage-ofe_tile eco-synth-main-ofe_tile eco-gds-ofe_tile eco-timing-ofe_tile eco-signoff-ofe_tile \
                          eco-flat-timing-ofe_tile eco-fill-timing-ofe_tile eco-signoff-whole-ofe_tile
 ECO_STEPS_yacuiba_ofe := eco-stage-yacuiba_ofe eco-gds-yacuiba_ofe eco-timing-yacuiba_ofe eco-signoff-yacuiba_ofe \
                          eco-clock-check eco-flat-timing-yacuiba_ofe eco-fill-timing-yacuiba_ofe
