@@ -784,7 +784,7 @@ them.
 A layer-by-layer comparison of the two top GDS files (``make gds-layers``),
 by shapes in each cell with the via cells written out where they are
 placed, gives the mask layers of metal revision 1 with their shape counts in the
-following table (run 025). TopMetal2, TopVia2 and every base layer (Activ, GatPoly, Cont,
+following table, from the released layout (run 027). TopMetal2, TopVia2 and every base layer (Activ, GatPoly, Cont,
 the implants, NWell and the Activ and poly fill) show no difference, and no
 placed cell changed.
 
@@ -795,18 +795,18 @@ Metal1             166,399       166,392       59           52
 Via1               154,551       154,549       36           34
 Metal2             403,733       403,768       122          157
 Via2               139,333       139,364       18           49
-Metal3             228,407       228,570       36           199
+Metal3             228,407       228,568       36           197
 Via3               57,492        57,544        2            54
-Metal4             64,142        64,286        3            147
-Via4               199,380       199,420       0            40
-Metal5             47,525        47,634        0            109
+Metal4             64,142        64,289        3            150
+Via4               199,380       199,422       0            42
+Metal5             47,525        47,637        0            112
 TopVia1            19,672        19,698        0            26
 TopMetal1          12,621        12,682        0            61
 Fill, Metal1       24,414        24,412        2            0
 Fill, Metal2       116,638       116,619       22           3
-Fill, Metal3       112,441       112,377       87           23
+Fill, Metal3       112,441       112,391       73           23
 Fill, Metal4       107,211       107,153       126          68
-Fill, Metal5       114,129       114,036       99           6
+Fill, Metal5       114,129       113,970       165          6
 Fill, TopMetal1    12,619        12,602        37           20
 =================  ============  ============  ===========  =========
 
@@ -815,14 +815,12 @@ Fill, TopMetal1    12,619        12,602        37           20
 
 The following items are open for the integration.
 
-* Release 1.3 is not declared: its clean ``make signoff`` (run 026) gave
-  SIGNOFF PASS at both levels and passed the hand-off views and their
-  checks, but had not ended its last scripts when these notes were written.
-* On the release 1.3 top the routed clock check reads 2.984 ns of insertion
-  and 0.481 ns (slow) and 0.386 ns (fast) of skew, within the limits, against
-  2.660, 0.478 and 0.286 ns on the release 1.2 top, with no clock wire
-  changed; the check estimates from placement and the cause of the
-  difference was not found.
+* The released top of release 1.3 is the layout of run 027 (``8_fill`` DEF
+  sha256 ``8ea660561467fb44acf57e789a90af186b9bcbd04b15211b112074d14375dbe7``).
+  The metal-only stage of the release commit ended its first detailed route
+  on a wall-clock limit, so a rebuild of that commit may route the flag's
+  output net otherwise; the stage is held to counts of iterations after the
+  release commit (run 028).
 
 * The fill is not in the parasitic views, and its effect is bounded by
   run 024's extraction with grounded fill, at each level and flat (setup at

@@ -136,7 +136,7 @@ passed every item: ``frozen`` (``base_layers``, 0 changes), ``equiv`` (6 of
 6), setup +0.801 ns at the slow corner and hold +0.107 ns at the fast
 corner in ``func``, as in release 1.2. The check's figure ``cells_removed``
 reads 1, although the start and final netlists that it wrote hold the same
-95,329 instances.
+95,329 instances; run 027 gives the cell it counts.
 
 These figures are those of the working checkout at 4 threads. The stage
 runs at 6 threads from ``d04fe01`` on, whatever the command line gives, and
@@ -204,7 +204,10 @@ database and 1.026 ns on the changed one. The changed database lacked the
 release's layer resistances (Metal1 0.135 against 1.367 in the database's
 units); a finish step that sourced the stage resistances gave them back but
 the same 2.984 ns, and was not kept. Both hold the same 1,195 clock nets and
-9 with non-default rules. The cause is open.
+9 with non-default rules. The cause was found in run 027: the check
+estimated from placement, and those estimates depend on what the database
+holds besides its wires. Extracted from the wires, both tops read the same
+figures.
 
 Hand-off constraints
 ====================

@@ -57,6 +57,8 @@ Run  State               Level         Stage reached  WNS (ns)  TNS (ns)  Hold W
 024  ``56c43dd``         both          sign-off       +0.27     0         +0.11     0         0    349,805 (tile)
 025  ``784af14``         top           ECO, sign-off  +0.80     0         +0.11     0         0    unchanged
 026  ``6cead24``         both          sign-off       +0.80     0         +0.11     0         0    unchanged
+027  ``7fa1a48``         both          sign-off       +0.80     0         +0.11     0         0    unchanged
+028  ``2b8335a``         ``ofe_tile``  ECO, sign-off  +0.27     0         +0.11     0         0    unchanged
 ===  ==================  ============  =============  ========  ========  ========  ========  ===  ===============
 
 The records are the following.
@@ -90,4 +92,6 @@ Run    Record                                      Decision
 024    ``024_release.rst``                         release 1.2: clean make signoff at both levels
 025    ``025_metal_revision.rst``                  metal revision 1 on the rebuilt base; stage and hand-off fixes
 026    ``026_release_candidate.rst``               release 1.3 candidate: SIGNOFF PASS at both levels, scripts not ended
+027    ``027_release.rst``                         release 1.3: clean make signoff, SIGNOFF PASS at both levels
+028    ``028_after_release.rst``                   metal-only stage held to iterations; tile trial through sign-off
 =====  ==========================================  =====================================================

@@ -384,3 +384,101 @@ The whole runs of the clean ``make signoff``:
    PASS  mutants      2 of 2 items passed, 4287 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS yacuiba_ofe: 32 passed; not applicable: rebuilt, faults
+
+Run 027, release 1.3 ``7fa1a48``
+================================
+
+The check lines, figures and verdicts of the two whole sign-off runs that
+the clean ``make signoff`` of ``7fa1a48`` made with the release bars beside
+the lock folder (run 027), tile first and then the top, copied from the log
+without their notes.
+
+Tile::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 20 s
+    PASS  crossings    2 of 2 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 107 s
+    PASS  placement    3 of 3 items passed, 1671 s
+    PASS  lvs          10 of 10 items passed, 1893 s
+    PASS  routing      6 of 6 items passed, 1972 s
+    PASS  equiv        6 of 6 items passed, 1977 s
+    PASS  parasitics   3 of 3 items passed, 2142 s
+    PASS  electrical   19 of 19 items passed, 2142 s
+    PASS  corners      12 of 12 items passed, 2143 s
+    PASS  slack        36 of 36 items passed, 2143 s
+    PASS  drc          3 of 3 items passed, 2321 s
+    PASS  bench        15 of 15 items passed, 2811 s
+    PASS  rtl          6 of 6 items passed, 2848 s
+    PASS  grid         7 of 7 items passed, 2870 s
+    PASS  constrained  19 of 19 items passed, 2872 s
+    PASS  exceptions   3 of 3 items passed, 2872 s
+    PASS  clocks       10 of 10 items passed, 2872 s
+    PASS  sdc          20 of 20 items passed, 2872 s
+    PASS  coverage     3 of 3 items passed, 2874 s
+    PASS  macros       7 of 7 items passed, 2943 s
+    PASS  mutants      2 of 2 items passed, 3240 s
+    PASS  power        3 of 3 items passed, 3374 s
+    PASS  gatesim      24 of 24 items passed, 3438 s
+    PASS  ir           2 of 2 items passed, 3450 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92
+    bench_candidate_columns=4 synth_cells=16327 die_area_um2=1.5487e+06
+    core_area_um2=1.5275e+06 cell_area_um2=3.4981e+05
+    wire_length_um=1.1241e+06 power_mw=12.598 period_ns=8.51
+    setup_slack_ns=0.26808 hold_slack_ns=0.11245 timed_endpoints=13000
+    exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+Top::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  crossings    5 of 5 items passed, 35 s
+    PASS  grid         7 of 7 items passed, 109 s
+    PASS  parasitics   3 of 3 items passed, 115 s
+    PASS  placement    3 of 3 items passed, 115 s
+    PASS  antenna      1 of 1 items passed, 120 s
+    PASS  slack        42 of 42 items passed, 121 s
+    PASS  electrical   19 of 19 items passed, 122 s
+    PASS  corners      12 of 12 items passed, 124 s
+    PASS  frozen       1 of 1 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 1408 s
+    PASS  rtl          6 of 6 items passed, 1457 s
+    PASS  clocks       22 of 22 items passed, 1493 s
+    PASS  constrained  19 of 19 items passed, 1493 s
+    PASS  exceptions   3 of 3 items passed, 1494 s
+    PASS  sdc          24 of 24 items passed, 1494 s
+    PASS  lvs          11 of 11 items passed, 1726 s
+    PASS  routing      6 of 6 items passed, 3085 s
+    PASS  bench        17 of 17 items passed, 3088 s
+    PASS  coverage     3 of 3 items passed, 3173 s
+    PASS  macros       11 of 11 items passed, 3201 s
+    PASS  gatesim      24 of 24 items passed, 3202 s
+    PASS  drc          3 of 3 items passed, 3271 s
+    PASS  power        5 of 5 items passed, 3466 s
+    PASS  mutants      2 of 2 items passed, 3520 s
+    PASS  ir           2 of 2 items passed, 3612 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92
+    bench_candidate_columns=4 synth_cells=7475 die_area_um2=7.7307e+06
+    core_area_um2=1.0382e+06 cell_area_um2=2.7381e+05
+    wire_length_um=1.3311e+06 power_mw=60.764 period_ns=8.51
+    setup_slack_ns=0.80081 hold_slack_ns=0.10738 timed_endpoints=11223
+    exceptions=12 excepted_endpoints=54 max_delays_ns=8.51
+    match_column_cycles=368
+    SIGNOFF PASS yacuiba_ofe: 32 passed; not applicable: rebuilt, faults
