@@ -41,7 +41,21 @@ both corners with the release tile (``func`` slow setup +0.788 ns, fast hold
 +0.102 ns; ``shift`` +8.098 ns, +0.102 ns), and so did the routed clock
 check on extracted parasitics (tap spread 16 and 9 ps, insertion 2.864 ns,
 skew 0.494 and 0.295 ns) and the floorplan checks of the routed layouts.
-Its whole sign-off run (``-j 4``, beside run 027) had not ended when this was written.
+Its whole sign-off run with the release bars (``make signoff-run-top
+SIGNOFF_JOBS=4``, beside run 027, 10,455 s) gave:
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 1650 s
+   PASS  drc          3 of 3 items passed, 9752 s
+   PASS  mutants      2 of 2 items passed, 10455 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS yacuiba_ofe: 32 passed; not applicable: rebuilt, faults
+
+with ``frozen`` ``base_layers`` 0 changes, setup +0.800 ns and hold
++0.107 ns, mutants 30 of 30 and 18 of 20. The strict antenna deck on its
+merged GDS found 0 items, and the density report's lowest 800 um window of
+the top is Metal5 at 30.53%.
 
 The tile trial through sign-off
 ===============================
