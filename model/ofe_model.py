@@ -43,8 +43,8 @@ TILE_MATCHES_01 = 0x44
 TILE_MATCHES_23 = 0x48
 ID = 0x4C
 
-# BLOCK 0x0FE0, MAJOR 0x12 (release 1.2 of the base layers), METAL 0x01
-ID_VALUE = 0x0FE0_1201
+# BLOCK 0x0FE0, MAJOR 0x14 (release 1.4 of the base layers), METAL 0x00
+ID_VALUE = 0x0FE0_1400
 
 # CLEAR bits, and the FIFO level that sets HIGH_WATER (FIFO_LEVEL bit 31)
 CLEAR_COUNTERS = 0x1

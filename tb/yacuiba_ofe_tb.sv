@@ -31,8 +31,8 @@ module yacuiba_ofe_tb;
     localparam logic [7:0] TILE_MATCHES_23   = 8'h48;
     localparam logic [7:0] ID                = 8'h4C;
 
-    // BLOCK 0x0FE0, MAJOR 0x12, METAL 0x01
-    localparam logic [31:0] ID_VALUE = 32'h0FE0_1201;
+    // BLOCK 0x0FE0, MAJOR 0x14, METAL 0x00
+    localparam logic [31:0] ID_VALUE = 32'h0FE0_1400;
 
     // CLEAR bits and the FIFO level that sets HIGH_WATER
     localparam logic [31:0] CLEAR_COUNTERS   = 32'h0000_0001;

@@ -7,7 +7,8 @@ module ofe_reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_n_out
+    output logic rst_n_out,
+    output logic rst_n_clocked
 );
 
     logic reset_n;
@@ -30,5 +31,17 @@ module ofe_reset_sync (
 
     // test_mode holds the domain out of reset for scan shift
     assign rst_n_out = second_stage | test_mode;
+
+    // The same reset asserted at a clock edge, for flops without a reset pin
+    // whose data or enable it forms. The register samples the first stage
+    // beside the second one and has no reset pin, so it falls at the first
+    // edge after the pin and rises at the same edge as rst_n_out.
+    logic clocked_stage;
+
+    always_ff @(posedge clk) begin
+        clocked_stage <= first_stage;
+    end
+
+    assign rst_n_clocked = clocked_stage | test_mode;
 
 endmodule

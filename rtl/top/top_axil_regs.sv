@@ -5,7 +5,8 @@
 
 module top_axil_regs (
     input  logic             axil_clk,
-    input  logic             axil_reset_n,
+    input  logic             axil_reset_n,      // asserted at an axil_clk edge
+    input  logic             axil_bus_reset_n,  // asserted asynchronously
     input  logic             scan_en,
 
     // AXI4-Lite slave
@@ -77,10 +78,10 @@ module top_axil_regs (
     localparam logic [5:0] TILE_MATCHES_23   = 6'h12;
     localparam logic [5:0] ID                = 6'h13;
 
-    // ID fields: the base layers of release 1.2, metal revision 1 (release 1.3)
+    // ID fields: the base layers of release 1.4, metal revision 0
     localparam logic [15:0] ID_BLOCK = 16'h0FE0;
-    localparam logic [7:0]  ID_MAJOR = 8'h12;
-    localparam logic [7:0]  ID_METAL = 8'h01;
+    localparam logic [7:0]  ID_MAJOR = 8'h14;
+    localparam logic [7:0]  ID_METAL = 8'h00;
 
     localparam logic [1:0] OKAY   = 2'd0;
     localparam logic [1:0] SLVERR = 2'd2;
@@ -121,8 +122,6 @@ module top_axil_regs (
     logic       read_known;
     logic       read_error;
 
-    assign write_now   = s_axil_awready;
-    assign read_now    = s_axil_arready;
     assign write_index = s_axil_awaddr[7:2];
 
     assign write_known   = write_index <= ID && write_index != RESERVED;
@@ -132,25 +131,42 @@ module top_axil_regs (
     assign s_axil_wready = s_axil_awready;
     assign s_axil_rresp  = read_error ? DECERR : OKAY;
 
-    always_ff @(posedge axil_clk or negedge axil_reset_n) begin
-        if (!axil_reset_n) begin
+    // The block acts on registers of its own, which the clocked reset clears
+    // at an edge, so that the configuration's load enables and the strobes'
+    // data change only at axil_clk edges. The four handshake outputs take the
+    // same next state and are also cleared asynchronously as soon as
+    // axil_rst_n falls. Both resets rise at the same edge, so both sets leave
+    // reset together and stay equal until the next reset.
+    logic write_pending;
+    logic read_pending;
+    logic write_next;
+    logic response_next;
+    logic read_next;
+    logic data_next;
+
+    assign write_next    = axil_reset_n & s_axil_awvalid & s_axil_wvalid & ~write_pending & ~write_now;
+    assign response_next = axil_reset_n & (write_now | (write_pending & ~s_axil_bready));
+    assign read_next     = axil_reset_n & s_axil_arvalid & ~read_pending & ~read_now;
+    assign data_next     = axil_reset_n & (read_now | (read_pending & ~s_axil_rready));
+
+    always_ff @(posedge axil_clk) begin
+        write_now     <= write_next;
+        write_pending <= response_next;
+        read_now      <= read_next;
+        read_pending  <= data_next;
+    end
+
+    always_ff @(posedge axil_clk or negedge axil_bus_reset_n) begin
+        if (!axil_bus_reset_n) begin
             s_axil_awready <= 1'b0;
             s_axil_bvalid  <= 1'b0;
             s_axil_arready <= 1'b0;
             s_axil_rvalid  <= 1'b0;
         end else begin
-            s_axil_awready <= s_axil_awvalid & s_axil_wvalid & ~s_axil_bvalid & ~s_axil_awready;
-            s_axil_arready <= s_axil_arvalid & ~s_axil_rvalid & ~s_axil_arready;
-            if (write_now) begin
-                s_axil_bvalid <= 1'b1;
-            end else if (s_axil_bready) begin
-                s_axil_bvalid <= 1'b0;
-            end
-            if (read_now) begin
-                s_axil_rvalid <= 1'b1;
-            end else if (s_axil_rready) begin
-                s_axil_rvalid <= 1'b0;
-            end
+            s_axil_awready <= write_next;
+            s_axil_bvalid  <= response_next;
+            s_axil_arready <= read_next;
+            s_axil_rvalid  <= data_next;
         end
     end
 

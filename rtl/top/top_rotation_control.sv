@@ -215,14 +215,14 @@ module top_rotation_control (
 
     assign lower_bound = (n_min == 16'd0) ? 16'd1 : n_min;
 
+    // max(lower bound, min(proposal, N_MAX)): the lower bound is applied to
+    // the result of the upper clamp, so that it wins when N_MIN lies above
+    // N_MAX.
+    logic [15:0] upper_clamped;
+
     always_comb begin
-        clamped = proposal[15:0];
-        if (proposal > {1'b0, n_max}) begin
-            clamped = n_max;
-        end
-        if (proposal < {1'b0, lower_bound}) begin
-            clamped = lower_bound;
-        end
+        upper_clamped = (proposal > {1'b0, n_max}) ? n_max : proposal[15:0];
+        clamped       = (upper_clamped < lower_bound) ? lower_bound : upper_clamped;
     end
 
     // A THRESHOLD write after the stepped values were taken cancels the

@@ -25,7 +25,7 @@ module top_status_counters (
 );
 
     // ------------------------------------------------------------------------
-    // High-water flag (release 1.3)
+    // High-water flag
     // ------------------------------------------------------------------------
 
     // Sticky: set in any cycle in which the read side's registered level is
@@ -33,8 +33,7 @@ module top_status_counters (
     // strobe and by the core reset. Both clears win over a set and act
     // through the data input, in the cycle in which the reset clears the
     // level, so a read never returns a partly cleared word. The register has
-    // no enable and no reset pin, since it is carried in metal on a spare
-    // flop whose reset pin stays on its tie.
+    // no enable and no reset pin.
     logic level_high;
 
     assign level_high = fifo_level[9] | (fifo_level[8] & fifo_level[7]);

@@ -54,6 +54,7 @@ module yacuiba_ofe (
 
     logic core_reset_n;
     logic sensor_reset_n;
+    logic axil_bus_reset_n;
     logic axil_reset_n;
 
     ofe_clocked_reset_sync u_core_reset_sync (
@@ -70,11 +71,15 @@ module yacuiba_ofe (
         .rst_n_out (sensor_reset_n)
     );
 
+    // The register block's handshake outputs take the asynchronously asserted
+    // reset, and every register of the block without a reset pin the copy
+    // that is asserted at an axil_clk edge.
     ofe_reset_sync u_axil_reset_sync (
-        .clk       (axil_clk),
-        .rst_n_in  (axil_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (axil_reset_n)
+        .clk           (axil_clk),
+        .rst_n_in      (axil_rst_n),
+        .test_mode     (test_mode),
+        .rst_n_out     (axil_bus_reset_n),
+        .rst_n_clocked (axil_reset_n)
     );
 
     // ------------------------------------------------------------------------
@@ -174,6 +179,7 @@ module yacuiba_ofe (
     top_axil_regs u_axil_regs (
         .axil_clk         (axil_clk),
         .axil_reset_n     (axil_reset_n),
+        .axil_bus_reset_n (axil_bus_reset_n),
         .scan_en          (scan_en),
         .s_axil_awaddr    (s_axil_awaddr),
         .s_axil_awvalid   (s_axil_awvalid),

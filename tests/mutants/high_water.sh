@@ -72,9 +72,9 @@ mutant read_bit_31_zero $registers \
 mutant read_flag_in_bit_10 $registers \
     "            FIFO_LEVEL:        read_word = {high_water, 21'd0, fifo_level};" \
     "            FIFO_LEVEL:        read_word = {21'd0, high_water, fifo_level};"
-mutant id_metal_00 $registers \
-    "    localparam logic [7:0]  ID_METAL = 8'h01;" \
-    "    localparam logic [7:0]  ID_METAL = 8'h00;"
+mutant id_metal_01 $registers \
+    "    localparam logic [7:0]  ID_METAL = 8'h00;" \
+    "    localparam logic [7:0]  ID_METAL = 8'h01;"
 mutant flag_on_counter_clear $top \
     '        .clear_high_water      (clear_high_water),' \
     '        .clear_high_water      (clear),'
