@@ -268,7 +268,7 @@ CI_STEPS := tools-present function-tile function-top synth-tile synth-top sdc-ti
             $(TILE_PLACE_TARGET) equivalence-tile early-tile early-top $(FLOORPLAN_CHECK) \
             scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails \
             formal-count formal-count-fails antenna-check-fails views-check-extraction-fails \
-            mutants-high-water $(CI_RELEASE_STEPS)
+            mutants-high-water
 
 ci:
 	@passed=0; failed=0; \

@@ -314,7 +314,7 @@ SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-r
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails clock-check-routed-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
                  flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures revision-report revision-report-fails handoff views-check views-check-fails views-check-extraction-fails \
-                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails $(SIGNOFF_RELEASE_STEPS)
+                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails mutants-high-water
 
 signoff:
 	@passed=0; failed=0; \

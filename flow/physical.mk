@@ -108,12 +108,6 @@ TOP_INPUTS       := $(BUILD)/yacuiba_ofe/synth/yacuiba_ofe.v constraints/yacuiba
                     flow/yacuiba_ofe/pin_order.txt flow/ofe_tile/pin_order.txt
 TOP_CLOCK_INPUTS := flow/scripts/block_clock.tcl flow/scripts/modes.tcl constraints/yacuiba_ofe/shift.sdc
 
-# The stages build both levels only for a release with new base layers.
-# Release 1.3 takes them from release 1.2 and its metal revision.
-LAYOUT_SOURCE ?= release
-
-ifeq ($(LAYOUT_SOURCE),sources)
-
 # The top builds its own H-tree and protects the tile pins before routing
 $(eval $(call level_stages,ofe_tile,$(TILE_INPUTS),5_cts,cts.tcl,route.tcl))
 $(eval $(call level_stages,yacuiba_ofe,$(TOP_INPUTS),5_htree,htree.tcl,route_top.tcl,$(TOP_CLOCK_INPUTS),$(TILE_VIEWS)))
@@ -168,8 +162,6 @@ $(TOP_GDS): $(STAMPS)/yacuiba_ofe-gds.sha256
 yacuiba_ofe-gds: $(TOP_GDS)
 
 .PHONY: yacuiba_ofe-gds
-
-endif
 
 # ============================================================================
 # Top clock tree check
@@ -235,8 +227,6 @@ signoff_corner    = $(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
 view_signoff_spef = $(if $(filter ofe_tile,$(1)),$(TILE_SIGNOFF_OUT),$(TOP_SIGNOFF_OUT))/parasitics/$(call signoff_corner,$(2)).spef
 abstract_spef     = $(if $(filter 4_place,$(TILE_ABSTRACT_STAGE)),,$(call view_signoff_spef,ofe_tile,$(1)))
 
-ifeq ($(LAYOUT_SOURCE),sources)
-
 # Each corner's view is written in a session of its own
 define abstract_corner
 $$(eval $$(call content_stamp,ofe_tile-abstract-$(1),$(BUILD)/ofe_tile/$(TILE_ABSTRACT_STAGE).odb $(call abstract_spef,$(1)) \
@@ -256,10 +246,6 @@ $(TILE_VIEW_DIR)/ofe_tile.lef: $(TILE_VIEW_DIR)/ofe_tile_slow.lib
 ofe_tile-abstract: $(TILE_VIEWS)
 
 .PHONY: ofe_tile-abstract
-
-else
-include flow/release.mk
-endif
 
 # ============================================================================
 # Pictures

@@ -3,14 +3,13 @@
 # Release 1.3 layouts: the 1.2 base and a metal revision
 # ----------------------------------------------------------------------------
 
-# Release 1.3 keeps the base layers of release 1.2 and changes the top in
-# metal only. The base is therefore never built from rtl/, which holds the
-# changed function: it is rebuilt by release 1.2's own sources and flow from
+# Release 1.3 kept the base layers of release 1.2 and changed the top in
+# metal only: the base rebuilt by release 1.2's own sources and flow from
 # the repository's history, at the thread count that release was built
-# with, and held to the committed sums of its DEF files. The tile of
-# release 1.3 is that tile. The top is the metal-only stage's change of the
-# base top, from rtl/. LAYOUT_SOURCE = sources builds both levels from the
-# present sources instead, as for a release with new base layers.
+# with, and held to the committed sums of its DEF files, and the top the
+# metal-only stage's change of the base top. The build no longer includes
+# this file, since the top now has base layers of its own. It runs as part
+# of make signoff at commit 944be78, where flow/physical.mk includes it.
 
 # ============================================================================
 # Base

@@ -6,20 +6,10 @@
 include = "signoff/yacuiba_ofe.limits.toml"
 design = "designs/yacuiba_ofe.json"
 
-# Release 1.3 is the metal-only change of the release 1.2 top, whose
-# netlist is compared with rtl/ as the project's synthesis maps it. The
-# patch synthesis in the spare cells' functions has 9,018 cells against
-# 7,480, so the record's cell count would not hold with it.
 [files]
 synth = "build/yacuiba_ofe/synth/yacuiba_ofe.v"
 def   = "build/yacuiba_ofe/8_fill.def"
 gds   = "build/yacuiba_ofe/yacuiba_ofe.gds"
-
-# The same cells in the same places as in the release 1.2 top, rebuilt from
-# its commit and held to its DEF sum, fill cells too
-[frozen]
-start = "build/base/1.2/src/build/yacuiba_ofe/8_fill.def"
-keep  = ["base_layers"]
 
 # ==============================================================
 # Decks
