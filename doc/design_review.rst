@@ -83,8 +83,8 @@ SR-3   medium    ``axil_clk`` delivered 300 ps late turns a      The SoC deliver
                  core-to-AXI path with 50 ps of hold margin      the constraints add 200 ps to setup and hold    uncertainty, timed at both corners
                  into a 250 ps hold miss                         uncertainty between the clocks                  in the sign-off run
 SR-4   medium    ``core_rst_n`` falling 0.2 ns before an edge    ``core_rst_n`` is synchronized on both edges;   bench ``test=reset_alone``: core
-                 clears counter bits asynchronously inside a     status and stream registers clear through       reset during a counter read and
-                 read register's setup window                    their data inputs                               during a stream word
+                 clears counter bits asynchronously inside a     status registers and ``m_axis_tvalid`` clear    reset during a counter read and
+                 read register's setup window                    through their data inputs                       during a stream word
 SR-5   medium    An event for two tiles is written by the idle   A due rotation pauses dispatch and is decided   bench ``test=halo``: boundary
                  tile in slice k and by the busy tile in slice   only after every dispatch queue is empty and    events with one tile's queue
                  k + 1                                           every event credit has returned                 loaded, checked through the

@@ -345,8 +345,11 @@ gives. The minimum low times hold with all three clocks running.
 Reset               Clock        Assertion                                   Release                                       Minimum low time
 ==================  ===========  ==========================================  ============================================  ==================
 ``core_rst_n``      core_clk     through a two-stage synchronizer, on a      through the same synchronizer, on a           24 cycles
-                                 ``core_clk`` edge. ``m_axis_tvalid`` is     ``core_clk`` edge. The tiles leave reset      (204 ns)
-                                 low from the third edge after the fall.     2 cycles after the top's core domain.
+                                 ``core_clk`` edge. ``m_axis_tvalid`` is     ``core_clk`` edge. The tiles leave reset      (204 ns) or 4
+                                 low from the third edge after the fall.     2 cycles after the top's core domain.         ``sensor_clk``
+                                 ``m_axis_tdata`` is not cleared and keeps                                                 cycles, whichever
+                                 its last word, unknown after power-up,                                                    is longer
+                                 while ``m_axis_tvalid`` is low.
 ``sensor_rst_n``    sensor_clk   through a two-stage synchronizer, on a      through the same synchronizer, on a           16 cycles
                                  ``sensor_clk`` edge. ``ev_ready`` is low    ``sensor_clk`` edge. ``ev_ready`` rises       (200 ns)
                                  from the third edge after the fall.         once the FIFO's reset handshake has ended.
@@ -726,8 +729,8 @@ release 1.2, bit 31 of ``FIFO_LEVEL`` reads 0 and a write of ``CLEAR[1]``
 does nothing.
 
 Software that sets the slice threshold reads ``FIFO_LEVEL`` at the end of
-each interval. Bit 31 set means that the FIFO held 384 events or more at some
-time since the last clear, and a write of 0x2 to ``CLEAR`` re-arms the flag
+each interval. Bit 31 set means that the FIFO macro held 384 events or more at
+some time since the last clear, and a write of 0x2 to ``CLEAR`` re-arms the flag
 without clearing the status counters.
 
 13.1 Base

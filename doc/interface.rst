@@ -69,22 +69,25 @@ A word moves on a rising ``core_clk`` edge at which ``m_axis_tvalid`` and
 ``m_axis_tdata`` hold until the word moves. ``m_axis_tready`` may stay low for
 any time; no word is lost, because every queue behind the output is
 credit-controlled, and the tiles' engines stall while accumulation continues.
+The core reset clears ``m_axis_tvalid``. It does not clear ``m_axis_tdata``,
+which keeps its last word while ``m_axis_tvalid`` is low and is unknown after
+power-up.
 
 1.3 AXI4-Lite
 -------------
 
 The register block has one write and one read in flight at a time. A write is
-taken in the cycle in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both
-high and no write response is pending. ``s_axil_awready`` and
-``s_axil_wready`` are then high together for that one cycle, and the response
-follows in the next cycle and holds until ``s_axil_bready``. A read is taken
-when ``s_axil_arvalid`` is high and no read response is pending
-(``s_axil_arready`` high for one cycle). Its data follows in the next cycle and
-holds until ``s_axil_rready``. Addresses are byte addresses of 32-bit
-registers, and bits 1:0 are ignored. ``s_axil_wstrb`` selects the bytes
-written. Responses are OKAY (0), SLVERR (2) for a write to a read-only
-register, and DECERR (3) for an address that the map does not hold, in which
-case read data is 0 and nothing is written.
+taken in the cycle after the first one in which ``s_axil_awvalid`` and
+``s_axil_wvalid`` are both high with no write response pending.
+``s_axil_awready`` and ``s_axil_wready`` are high together in that one cycle,
+and the response follows in the next cycle and holds until ``s_axil_bready``.
+A read is taken in the cycle after the first one in which ``s_axil_arvalid`` is
+high with no read response pending (``s_axil_arready`` high for that one
+cycle). Its data follows in the next cycle and holds until ``s_axil_rready``.
+Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+``s_axil_wstrb`` selects the bytes written. Responses are OKAY (0), SLVERR (2)
+for a write to a read-only register, and DECERR (3) for an address that the
+map does not hold, in which case read data is 0 and nothing is written.
 
 2. Register map
 ===============
@@ -107,7 +110,7 @@ Offset   Register               Type  Fields                                  Re
 0x14     ``CYCLE_LIMIT``        RW    [23:0] cycles, 0 for none               0x0000_0000
 0x18     ``MATCH_LIMITS``       RW    [6:0] MIN_SET, [14:8] MAX_SET,           0x000C_2805
                                       [22:16] MAX_DIST
-0x20     ``FIFO_LEVEL``         R     [9:0] events in the FIFO,               0
+0x20     ``FIFO_LEVEL``         R     [9:0] words in the FIFO macro,          0
                                       [31] HIGH_WATER
 0x24     ``EVENT_COUNT``        R     events dispatched                       0
 0x28     ``DROP_COUNT``         R     events outside the sensor               0
@@ -126,10 +129,11 @@ Offset   Register               Type  Fields                                  Re
 
 The counters at 0x24 to 0x38 are 32 bits wide and wrap. ``UNQUALIFIED_COUNT``
 adds each tile's per-slice count, which saturates at 1,023 a slice.
-``MEAN_DISTANCE`` and ``TILE_MATCHES_*`` change after each rotation once the
-statistics words are in. ``MEAN_DISTANCE`` changes only after a slice with
-matches. The status registers read 0 while the core domain is in reset. The
-counters at 0x24 to 0x38 are cleared by ``CLEAR`` and by the core reset.
+After each rotation, each field of ``TILE_MATCHES_*`` changes when its tile's
+statistics word arrives, and ``MEAN_DISTANCE`` once all four are in.
+``MEAN_DISTANCE`` changes only after a slice with matches. The status
+registers read 0 while the core domain is in reset. The counters at 0x24 to
+0x38 are cleared by ``CLEAR`` and by the core reset.
 Status is sampled at the ``axil_clk`` edge that takes the read address.
 
 HIGH_WATER is a sticky flag of the FIFO's read side, on ``core_clk``. It is
@@ -212,7 +216,7 @@ AXI4-Lite write and read of one register                   The read returns the 
 AXI4-Lite write and read of ``ID``                         The write gets SLVERR and changes
                                                            nothing. The read returns the ``ID``
                                                            value with OKAY.
-AXI4-Lite write address without write data, or the         Nothing is taken until both are valid.
+AXI4-Lite write address without write data, or the         The write waits until both are valid.
 reverse
 ``CLEAR[0]`` and a counter increment in either of its      The clear wins, and the counter reads 0
 two ``core_clk`` cycles                                    afterwards. HIGH_WATER is unchanged.
@@ -235,8 +239,9 @@ Read of ``FIFO_LEVEL`` and the core reset                  A read while the core
                                                            next read returns 0.
 Write of ``THRESHOLD`` and an update of N                  The write wins.
 Write of ``CTRL``, ``MATCH_LIMITS`` while a match runs     The tiles see the new value two
-                                                           ``core_clk`` cycles after the write; a
-                                                           match in progress may use either value.
+                                                           ``core_clk`` cycles after the write. A
+                                                           match in progress may judge each scale
+                                                           with either value.
 Write of ``THRESHOLD``, ``BOUNDS``, ``BAND`` or             The controller uses the value present at
 ``CYCLE_LIMIT`` while the controller uses them             each cycle; ``BOUNDS`` and ``BAND`` act
                                                            at the next update of N.
@@ -249,13 +254,21 @@ Rotation due and an event at the FIFO output               The event waits until
                                                            and goes into the next slice.
 Stream words of two tiles                                  Round-robin, starting after the tile
                                                            last served.
-Tile's own statistics word and a word on ``stat_in``       The forwarded word wins; the own word
-                                                           waits for an idle cycle.
+Tile's own statistics word and a word on ``stat_in``       The forwarded word wins, and the own
+                                                           word waits for an idle cycle. A later
+                                                           rotation replaces an own word that is
+                                                           still waiting.
 Event write and sweep clear of one word                    The event write goes first; the sweep
                                                            skips a flagged word.
 Rotation during an event's writes                          All writes of the event go to the macro
                                                            that was accumulating at its first write.
 Rotation during a match                                    The match is abandoned and counted.
+Event pop in the two cycles before a tile's roles change   The event goes into the new slice, and
+                                                           a match started at its pop is abandoned
+                                                           and counted. This does not occur in
+                                                           the engine, because the top decides a
+                                                           rotation only once every event credit
+                                                           has returned.
 Event pop with the engine busy                             The event is accumulated and not matched.
 FIFO write and read in one cycle                           Both happen; the level seen by the read
                                                            side follows within 3 ``core_clk`` cycles.

@@ -72,11 +72,13 @@ in both directions.
 Each domain has its own active-low reset pin. ``core_rst_n`` and
 ``sensor_rst_n`` are sampled by a two-stage synchronizer of their own domain in
 both directions, so that the domain enters and leaves reset on a clock edge.
-Status counters, the stream output registers, ``ev_ready`` and everything that
-the register block reads are cleared through their data inputs while the
+Status counters, ``m_axis_tvalid``, ``ev_ready`` and everything that the
+register block reads are cleared through their data inputs while the
 synchronized reset is active. This keeps an AXI4-Lite read, a running stream
 receiver and the event sender from seeing a partly cleared word or a ready
-that changes between edges. ``axil_rst_n`` is asserted asynchronously and
+that changes between edges. ``m_axis_tdata`` has no reset and is not cleared.
+While ``m_axis_tvalid`` is low it keeps its last word, which is unknown after
+power-up. ``axil_rst_n`` is asserted asynchronously and
 released through a two-stage reset synchronizer. The tile's ``core_rst_n`` pin is driven by a register of the top
 and is registered once more at the tile's port.
 
@@ -118,8 +120,9 @@ three clocks running.
 Reset                Minimum low time                      Covers
 ===================  ====================================  ==========
 ``sensor_rst_n``     16 ``sensor_clk`` cycles (200 ns)     FIFO handshake, both ways
-``core_rst_n``       24 ``core_clk`` cycles (204 ns)       synchronizer, tile port
-                                                           register, FIFO handshake
+``core_rst_n``       24 ``core_clk`` cycles (204 ns) or    synchronizer, tile port
+                     4 ``sensor_clk`` cycles, whichever    register, FIFO handshake
+                     is longer
 ``axil_rst_n``       8 ``axil_clk`` cycles (136 ns)        synchronizer, configuration
 ===================  ====================================  ==========
 
@@ -258,7 +261,7 @@ x = 319 - u for tiles 1 and 3, y = 239 - v for tiles 2 and 3.
 3.6 Statistics word
 -------------------
 
-After each rotation a tile sends one 40-bit statistics word for the slice that
+After each rotation a tile forms one 40-bit statistics word for the slice that
 has just ended, with the fields in the following table.
 
 =======  ================  ===============================================
@@ -397,12 +400,17 @@ counted, because its older slice becomes the new accumulating slice.
 --------------
 
 The tile counts the flow words that it queues, their distances and its
-unqualified and abandoned matches for each slice. After each rotation it sends
+unqualified and abandoned matches for each slice. After each rotation it forms
 one statistics word (section 3.6). Each tile registers ``stat_in`` at its west
 pins and drives ``stat_out`` from a register at its east pins, so a word spends
 2 cycles crossing a tile. The tile inserts its own word in a cycle in which no
 word is forwarded. A word to be forwarded always wins over the tile's
 own word, which waits.
+
+The tile holds one own word, which a later rotation replaces if ``stat_in``
+has left it no idle cycle. In the engine, rotations are at least 1,024 cycles
+apart and the chain carries at most three forwarded words after each, so every
+own word is sent.
 
 5. Match schedule
 =================
@@ -459,8 +467,10 @@ A of the two-port FIFO macro. ``ev_ready`` comes from a register and is high
 when the FIFO has room for another word, counting the word in the link
 register. Gray-coded 10-bit pointers cross the domains through two-stage
 synchronizers. Port B is read on ``core_clk`` into capture registers at the
-macro pins. The FIFO holds 512 events. ``FIFO_LEVEL`` gives the occupancy seen
-from the read side, which lags a write by up to 3 ``core_clk`` cycles.
+macro pins. The FIFO holds 512 events. ``FIFO_LEVEL`` counts the words in the
+macro as the read side sees them, which lags a write by up to 3 ``core_clk``
+cycles. It does not count the up to 3 events already read out for the
+dispatcher.
 
 6.2 Dispatcher
 --------------
@@ -497,11 +507,12 @@ from the end of the chain, sums their matches and distances, and divides the
 summed distance by the summed matches with a sequential divider. The mean
 distance is kept in 1/16 of a full-scale pixel as floor(16 x sum / matches),
 saturating at 1,023. The
-dispatcher stays paused until N has been updated, so that N changes only
-between slices.
+dispatcher stays paused until N has been updated, so that an update changes N
+only between slices.
 
-When ``CTRL.ADAPT_EN`` is 0, N equals ``THRESHOLD``. When it is 1, N is updated
-after each rotation by a step of max(1, N / 8), as follows.
+When ``CTRL.ADAPT_EN`` is 0, N equals ``THRESHOLD``, and it follows
+``THRESHOLD`` from the cycle after ``ADAPT_EN`` is cleared. When ``ADAPT_EN``
+is 1, N is updated after each rotation by a step of max(1, N / 8), as follows.
 
 =============================================  ===============================
 Slice                                          Update of N
@@ -518,7 +529,7 @@ The result is formed one bit wider than N and clamped to
 [max(1, ``N_MIN``), ``N_MAX``]. If ``N_MIN`` lies above ``N_MAX``, the lower
 bound wins. After a core reset N equals ``THRESHOLD``. A write to ``THRESHOLD`` loads N with the
 written value and wins over an update in the same cycle. A ``THRESHOLD`` of 0
-acts as 1.
+acts as 1, and N then holds 1.
 
 6.4 Statistics chain
 --------------------
