@@ -1251,6 +1251,132 @@ module yacuiba_ofe_tb;
         end
     endtask
 
+    // Configuration reset, write state and the load enable of every
+    // implemented configuration byte, which may move only at axil_clk edges
+    localparam int WATCHED = 19;
+
+    logic [WATCHED-1:0] watched;
+    logic [WATCHED-1:0] watched_before;
+    bit                 watch_armed     = 1'b0;
+    realtime            axil_edge_time  = 0.0;
+    int                 changes_at_edge = 0;
+    int                 changes_between = 0;
+
+    string watched_names [WATCHED] = '{
+        "axil_reset_n",
+        "write_now",
+        "CTRL byte 0 load",
+        "THRESHOLD byte 0 load",
+        "THRESHOLD byte 1 load",
+        "BOUNDS byte 0 load",
+        "BOUNDS byte 1 load",
+        "BOUNDS byte 2 load",
+        "BOUNDS byte 3 load",
+        "BAND byte 0 load",
+        "BAND byte 1 load",
+        "BAND byte 2 load",
+        "BAND byte 3 load",
+        "CYCLE_LIMIT byte 0 load",
+        "CYCLE_LIMIT byte 1 load",
+        "CYCLE_LIMIT byte 2 load",
+        "MATCH_LIMITS byte 0 load",
+        "MATCH_LIMITS byte 1 load",
+        "MATCH_LIMITS byte 2 load"
+    };
+
+    assign watched[0]  = dut.u_axil_regs.axil_reset_n;
+    assign watched[1]  = dut.u_axil_regs.write_now;
+    assign watched[2]  = dut.u_axil_regs.g_register[0].g_byte[0].g_byte_register.load;
+    assign watched[3]  = dut.u_axil_regs.g_register[2].g_byte[0].g_byte_register.load;
+    assign watched[4]  = dut.u_axil_regs.g_register[2].g_byte[1].g_byte_register.load;
+    assign watched[5]  = dut.u_axil_regs.g_register[3].g_byte[0].g_byte_register.load;
+    assign watched[6]  = dut.u_axil_regs.g_register[3].g_byte[1].g_byte_register.load;
+    assign watched[7]  = dut.u_axil_regs.g_register[3].g_byte[2].g_byte_register.load;
+    assign watched[8]  = dut.u_axil_regs.g_register[3].g_byte[3].g_byte_register.load;
+    assign watched[9]  = dut.u_axil_regs.g_register[4].g_byte[0].g_byte_register.load;
+    assign watched[10] = dut.u_axil_regs.g_register[4].g_byte[1].g_byte_register.load;
+    assign watched[11] = dut.u_axil_regs.g_register[4].g_byte[2].g_byte_register.load;
+    assign watched[12] = dut.u_axil_regs.g_register[4].g_byte[3].g_byte_register.load;
+    assign watched[13] = dut.u_axil_regs.g_register[5].g_byte[0].g_byte_register.load;
+    assign watched[14] = dut.u_axil_regs.g_register[5].g_byte[1].g_byte_register.load;
+    assign watched[15] = dut.u_axil_regs.g_register[5].g_byte[2].g_byte_register.load;
+    assign watched[16] = dut.u_axil_regs.g_register[6].g_byte[0].g_byte_register.load;
+    assign watched[17] = dut.u_axil_regs.g_register[6].g_byte[1].g_byte_register.load;
+    assign watched[18] = dut.u_axil_regs.g_register[6].g_byte[2].g_byte_register.load;
+
+    always @(posedge axil_clk) axil_edge_time = $realtime;
+
+    // A change in the time step of the last rising edge counts as taken at
+    // that edge, since the flops update only after the edge is recorded.
+    always @(watched) begin
+        logic [WATCHED-1:0] changed;
+        string              names;
+        changed        = watched ^ watched_before;
+        watched_before = watched;
+        if (watch_armed && changed != '0) begin
+            if ($realtime == axil_edge_time) begin
+                changes_at_edge += $countones(changed);
+            end else begin
+                changes_between += $countones(changed);
+                names = "";
+                for (int index = 0; index < WATCHED; index++)
+                    if (changed[index]) names = {names, " ", watched_names[index]};
+                fail($sformatf("register block changed between axil_clk edges, %0.3f ns after the last one:%s",
+                               $realtime - axil_edge_time, names));
+            end
+        end
+    end
+
+    // axil_rst_n falls 3 ns after an axil_clk edge, with the bus idle and
+    // with a write in its handshake cycle, and rises 3 ns after the eighth
+    // edge. The write to BOUNDS is dropped during the reset, so the block
+    // must come out of it with its reset values.
+    task automatic test_reset_between_edges();
+        for (int trial = 0; trial < 2; trial++) begin
+            phase = trial == 0 ? "axil reset between edges, bus idle"
+                               : "axil reset between edges, write in progress";
+            axil_acquire();
+            @(posedge axil_clk);
+            #1;
+            s_axil_awaddr   = BOUNDS;
+            s_axil_wdata    = 32'h1357_9BDF;
+            s_axil_wstrb    = 4'hF;
+            changes_at_edge = 0;
+            changes_between = 0;
+            watch_armed     = 1'b1;
+            if (trial == 1) begin
+                s_axil_awvalid = 1'b1;
+                s_axil_wvalid  = 1'b1;
+            end
+
+            // fall
+            @(posedge axil_clk);
+            #3;
+            if (dut.u_axil_regs.write_now !== 1'(trial))
+                fail($sformatf("write state %b as axil_rst_n falls, expected %0d", dut.u_axil_regs.write_now,
+                               trial));
+            axil_rst_n = 1'b0;
+            @(posedge axil_clk);
+            #1;
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid  = 1'b0;
+
+            // release and synchronizer
+            repeat (7) @(posedge axil_clk);
+            #3;
+            axil_rst_n = 1'b1;
+            repeat (4) @(posedge axil_clk);
+            #1;
+            watch_armed = 1'b0;
+            axil_release();
+
+            $display("%s: %0d changes at axil_clk edges, %0d between edges", phase, changes_at_edge,
+                     changes_between);
+            if (changes_at_edge == 0) fail("no change of the register block seen at an axil_clk edge");
+            check_reset_values();
+        end
+    endtask
+
     // Each clear is written at a random point of a random word stream; the
     // counter read afterwards must equal the words after one fixed point of
     // the clear and before one fixed point of the read in every trial.
@@ -1306,6 +1432,7 @@ module yacuiba_ofe_tb;
         test_register_map();
         test_handshakes();
         test_reset_release();
+        test_reset_between_edges();
 
         // clears against a running word stream
         phase = "counters";
@@ -2021,6 +2148,54 @@ module yacuiba_ofe_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Crossed bounds
+    // ------------------------------------------------------------------------
+
+    // N_MIN above N_MAX, with slices closed by the cycle limit and no events,
+    // so every update leaves the proposal at N and only the clamp moves it.
+    localparam logic [31:0] CROSSED_THRESHOLD = 32'd37128;
+    localparam logic [31:0] CROSSED_BOUNDS    = 32'h0062_061F;
+    localparam logic [31:0] CROSSED_N_MIN     = 32'd1567;
+    localparam logic [31:0] CROSSED_LIMIT     = 32'd1500;
+
+    task automatic test_crossed_bounds();
+        logic [31:0] value;
+        logic [31:0] rotations;
+        string       values;
+        reset_all();
+        check_words = 1'b0;
+
+        phase = "crossed bounds";
+        write_register(CTRL, 32'h0000_0003);
+        write_register(THRESHOLD, CROSSED_THRESHOLD);
+        write_register(BOUNDS, CROSSED_BOUNDS);
+        check_register(THRESHOLD_NOW, CROSSED_THRESHOLD);
+        write_register(CYCLE_LIMIT, CROSSED_LIMIT);
+
+        // N after each of six rotations
+        values = "";
+        for (int rotation = 1; rotation <= 6; rotation++) begin
+            wait_rotation(rotation);
+            repeat (200) @(posedge core_clk);
+            read_register(THRESHOLD_NOW, value);
+            read_register(ROTATION_COUNT, rotations);
+            values = {values, $sformatf(" %0d", value)};
+            if (rotations != rotation)
+                fail($sformatf("ROTATION_COUNT %0d when N is read after rotation %0d", rotations, rotation));
+            if (value !== CROSSED_N_MIN)
+                fail($sformatf("THRESHOLD_NOW %0d after rotation %0d with N_MIN 1567 above N_MAX 98, expected 1567",
+                               value, rotation));
+        end
+        $display("crossed bounds: THRESHOLD_NOW after rotations 1 to 6:%s", values);
+
+        // back to the reset values
+        write_register(CYCLE_LIMIT, 32'd0);
+        write_register(BOUNDS, 32'h4000_0040);
+        write_register(THRESHOLD, 32'h0000_0800);
+        write_register(CTRL, 32'h0000_0001);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
 
@@ -2056,7 +2231,10 @@ module yacuiba_ofe_tb;
             "burst":        run_case("burst");
             "backpressure": run_case("backpressure");
             "rotation":     run_case("rotation");
-            "adaptive":     run_case("adaptive");
+            "adaptive": begin
+                run_case("adaptive");
+                test_crossed_bounds();
+            end
             "texture": begin
                 run_case("texture");
                 run_case("ties");
