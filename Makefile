@@ -266,7 +266,7 @@ include flow/rc_compare.mk
 # Each step runs whatever the others do, and the closing line counts them.
 CI_STEPS := tools-present function-tile function-top synth-tile synth-top sdc-tile sdc-top \
             $(TILE_PLACE_TARGET) equivalence-tile early-tile early-top $(FLOORPLAN_CHECK) \
-            scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails \
+            scan-shift-tile scan-shift-top scan-shift-fails reset-x-tile reset-x-top reset-x-fails reset-edges-top reset-edges-fails \
             formal-count formal-count-fails antenna-check-fails views-check-extraction-fails \
             mutants-high-water
 

@@ -312,7 +312,7 @@ signoff-run-top:
 # views and constraints come from the same runs.
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails clock-check-routed-fails scan-shift-tile scan-shift-top \
-                 scan-shift-fails reset-x-tile reset-x-top reset-x-fails layout-checks layout-checks-fails \
+                 scan-shift-fails reset-x-tile reset-x-top reset-x-fails reset-edges-top reset-edges-fails layout-checks layout-checks-fails \
                  flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures revision-report revision-report-fails handoff views-check views-check-fails views-check-extraction-fails \
                  handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails mutants-high-water
 

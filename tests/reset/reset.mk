@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # reset.mk
-# Control outputs after reset, RTL and layout netlists
+# Reset checks of the control outputs and the register block
 # ----------------------------------------------------------------------------
 
 RESET_DIR := $(BUILD)/reset
@@ -35,4 +35,25 @@ reset-x-fails: tests/fixtures/bad_reset_tile.sv
 	    echo "reset check failed the bad tile, as it should: $$(grep '^RESET rot_ready is x' $(RESET_DIR)/fixture.log)"; \
 	fi
 
-.PHONY: reset-x-tile-rtl reset-x-tile-layout reset-x-top-rtl reset-x-top-layout reset-x-tile reset-x-top reset-x-fails
+# The register block's reset may move its configuration's load enables and
+# reset only at axil_clk edges, when axil_rst_n falls between them. A
+# synchronizer whose clocked copy is the asynchronous one must fail.
+EDGES_BAD_FILES := $(filter-out rtl/common/ofe_reset_sync.sv,$(TOP_FILES)) tests/fixtures/bad_axil_reset_sync.sv
+
+reset-edges-top: $(TOP_FILES) tests/reset/yacuiba_ofe_axil_edges_tb.sv
+	$(SIMULATION_SETUP) tests/reset/reset_x.sh $(RESET_DIR)/yacuiba_ofe/edges yacuiba_ofe_axil_edges_tb $(TOP_FILES)
+
+reset-edges-fails: $(EDGES_BAD_FILES) tests/reset/yacuiba_ofe_axil_edges_tb.sv
+	@mkdir -p $(RESET_DIR)
+	@if $(SIMULATION_SETUP) tests/reset/reset_x.sh $(RESET_DIR)/edges_fixture yacuiba_ofe_axil_edges_tb \
+	        $(EDGES_BAD_FILES) > $(RESET_DIR)/edges_fixture.log 2>&1; then \
+	    echo "edge check passed the asynchronous configuration reset"; exit 1; \
+	elif ! grep -q '^RESET FAIL .* after an axil_clk edge: axil_reset_n' $(RESET_DIR)/edges_fixture.log; then \
+	    tail -5 $(RESET_DIR)/edges_fixture.log; echo "edge check failed the fixture, but not for its fault"; exit 1; \
+	else \
+	    echo "edge check failed the asynchronous configuration reset, as it should:"; \
+	    grep '^RESET' $(RESET_DIR)/edges_fixture.log | cut -c1-160; \
+	fi
+
+.PHONY: reset-x-tile-rtl reset-x-tile-layout reset-x-top-rtl reset-x-top-layout reset-x-tile reset-x-top reset-x-fails \
+        reset-edges-top reset-edges-fails
