@@ -48,9 +48,13 @@ DR-6   medium    0/0 reads as above the band and N falls every   No matches leav
 DR-7   medium    Counters on ``axil_clk`` count 100 core-rate    Status counters on ``core_clk``, read over the  bench ``test=axil``: back-to-back
                  events as 50                                    synchronous path; a clear lasts two core        events compared with the counters,
                                                                  cycles and wins over an increment               a clear that meets increments
-DR-8   medium    ``axil_rst_n`` while N is clamped mixes old     Configuration registers reset synchronously     bench ``test=reset_alone``:
-                 and reset bounds; a configuration flop can go   at an ``axil_clk`` edge                         ``axil_rst_n`` alone in mid-traffic
-                 metastable
+DR-8   medium    ``axil_rst_n`` while N is clamped mixes old     Configuration registers, load enables,          bench ``test=reset_alone``:
+                 and reset bounds; a configuration flop can go   strobes and the block's handshake state take    ``axil_rst_n`` alone in mid-traffic;
+                 metastable                                      a reset asserted at an ``axil_clk`` edge        ``make reset-edges-top``:
+                                                                                                                 ``axil_rst_n`` falling between
+                                                                                                                 edges, idle and during a write, no
+                                                                                                                 load enable or configuration reset
+                                                                                                                 moving between edges
 DR-9   medium    Macro input hold of 1.05 ns needs 0.8 ns of     Macros clocked with the registers; about two    tile sign-off, run 008: hold met
                  early macro clock, beyond the 0.6 ns skew       delay cells on each macro input                 at both corners, hold cells 6.5%
                  limit                                                                                           of cell area
@@ -184,7 +188,7 @@ MR-2   high      Layouts repeat only at one thread count, so a   The base is bui
                                                                  by layer                                        poly shape
 MR-3   medium    An asynchronous or raw-reset clear of the       The flag clears through its data input with     bench ``test=high_water``: reads
                  flag returns a partly cleared status word       the synchronized core reset, in the cycle of    in each cycle around a core reset
-                                                                 the level; its spare's reset pin stays tied
+                                                                 the level; the flag has no reset pin
 MR-4   medium    Re-arming the flag with ``CLEAR[0]`` wipes      ``CLEAR[1]`` clears the flag alone from its     bench ``test=high_water``: each
                  the counters                                    own ``axil_clk`` strobe flop; the interface     bit alone, both, and a clear
                                                                  states a read that meets the clear              against a high level

@@ -123,8 +123,8 @@ Offset   Register               Type  Fields                                  Re
 0x44     ``TILE_MATCHES_01``    R     [10:0] tile 0, [26:16] tile 1,          0
                                       matches of the last slice
 0x48     ``TILE_MATCHES_23``    R     [10:0] tile 2, [26:16] tile 3           0
-0x4C     ``ID``                 R     [7:0] METAL, [15:8] MAJOR,              0x0FE0_1201
-                                      [31:16] BLOCK                           (release 1.3)
+0x4C     ``ID``                 R     [7:0] METAL, [15:8] MAJOR,              0x0FE0_1400
+                                      [31:16] BLOCK                           (release 1.4)
 =======  =====================  ====  ======================================  =================
 
 The counters at 0x24 to 0x38 are 32 bits wide and wrap. ``UNQUALIFIED_COUNT``
@@ -157,10 +157,10 @@ more sets the flag again one ``core_clk`` cycle after the clear ends.
 ``ID`` identifies the engine and its revision. BLOCK is the engine's fixed
 code, MAJOR the release of the base layers in two BCD digits, and METAL the
 metal revision, which is read from tie cells and can be changed by a revision
-of Metal1 and Metal2 alone. ``ID`` does not depend on any reset. Release 1.3
-is metal revision 1 on the base layers of release 1.2, so it reads
-0x0FE0_1201, and HIGH_WATER with ``CLEAR[1]`` is present exactly when METAL
-is 1 or more with MAJOR 0x12.
+of Metal1 and Metal2 alone. ``ID`` does not depend on any reset. Release 1.4
+has base layers of its own and reads 0x0FE0_1400. HIGH_WATER with
+``CLEAR[1]`` is present when MAJOR is 0x14 or more, and with MAJOR 0x12 when
+METAL is 1 or more (release 1.3, 0x0FE0_1201).
 
 3. Tile ports
 =============
@@ -247,7 +247,11 @@ Write of ``THRESHOLD``, ``BOUNDS``, ``BAND`` or             The controller uses 
                                                            at the next update of N.
 Counter at 0xFFFF_FFFF and an increment                    The counter wraps to 0.
 ``axil_rst_n`` and an AXI4-Lite transfer                   The transfer is lost; no response is
-                                                           given for it.
+                                                           given for it. A write that was being
+                                                           taken when the pin fell can still load
+                                                           its register at the next ``axil_clk``
+                                                           edge, and the reset value follows one
+                                                           cycle later.
 Event copies for several tiles                             All copies are written in the same cycle,
                                                            or none.
 Rotation due and an event at the FIFO output               The event waits until N has been updated

@@ -85,7 +85,18 @@ and is registered once more at the tile's port.
 The configuration registers take the synchronized ``axil_rst_n`` synchronously
 at an ``axil_clk`` edge, which is also a ``core_clk`` edge, so their change
 reaches the engine as an ordinary timed path. Only the AXI4-Lite handshake
-outputs are cleared asynchronously.
+outputs are cleared asynchronously. The register block's synchronizer
+therefore gives two copies of the reset. The asynchronous copy clears the
+four handshake outputs (``s_axil_awready``, ``s_axil_bvalid``,
+``s_axil_arready``, ``s_axil_rvalid``) as soon as the pin falls. The clocked
+copy comes from a register beside the second stage, so it is asserted at the
+first ``axil_clk`` edge after the pin falls and released at the same edge as
+the asynchronous copy. Every register of the block without a reset pin takes
+the clocked copy: the configuration registers, their load enables, the
+strobes to the core and the block's own handshake state, from which the
+handshake outputs take their next state. A write whose handshake the reset
+interrupts can therefore still load the configuration at that first edge,
+and the reset values follow one ``axil_clk`` cycle later.
 
 A reset of one domain alone has the effects given in the following table.
 
@@ -557,7 +568,7 @@ two ``core_clk`` cycles, and wins over an increment in either. The registers,
 their reset values and the outcome of every collision are given in the
 interface description.
 
-From release 1.3, ``FIFO_LEVEL[31]`` is a sticky flag, HIGH_WATER, in the
+``FIFO_LEVEL[31]`` is a sticky flag, HIGH_WATER, in the
 status block on ``core_clk``. Its next value is
 
     HIGH_WATER' = core_reset_n & ~clear_high_water & (HIGH_WATER | level[9] | level[8] & level[7])
@@ -571,8 +582,7 @@ to ``CLEAR`` with byte 0 strobed, beside the counter clear of bit 0, so it
 too lasts two ``core_clk`` cycles and wins over a set in either. Bit 0 does
 not clear the flag and bit 1 does not clear the counters, so software can
 re-arm the flag without losing the counts. The flag has no reset pin and no
-clock gate, since it is carried in metal on a spare flop of the release 1.2
-base layers.
+clock gate.
 
 The last register, ``ID`` at 0x4C, is read-only and identifies the engine and
 its revision with the fields of the following table. A write to it returns
@@ -582,9 +592,8 @@ SLVERR and changes nothing, as for every read-only register.
 Bits     Field    Meaning
 =======  =======  ==========================================================
 31:16    BLOCK    block code of the engine, 0x0FE0
-15:8     MAJOR    release of the base layers, two BCD digits (0x12 for 1.2)
-7:0      METAL    metal revision, 0 with the first metal layers of a release,
-                  1 in release 1.3
+15:8     MAJOR    release of the base layers, two BCD digits (0x14 for 1.4)
+7:0      METAL    metal revision, 0 with the first metal layers of a release
 =======  =======  ==========================================================
 
 BLOCK and MAJOR are constants of the register block. METAL comes from the

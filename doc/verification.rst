@@ -208,6 +208,22 @@ holds for slices of more than a thousand matches.
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after
 3 ms of simulated time with ``BENCH FAIL``.
 
+4.3 Register-block reset at edges
+---------------------------------
+
+Sign-off's bench sees the engine only at its ports, where a zero-delay
+simulation cannot show a register that changes inside its setup window. A
+separate four-state harness (``make reset-edges-top``) therefore watches
+inside the register block: the reset that the configuration and the strobes
+take, the write state that forms their load enables, and the load enable of
+each of the 17 implemented configuration bytes. ``axil_rst_n`` falls 3 ns
+after an ``axil_clk`` edge, once with the bus idle and once with a write to
+``BOUNDS`` in its handshake cycle, and rises 3 ns after the eighth edge. Any
+change of a watched net outside the time step of an ``axil_clk`` rising edge
+fails, and ``BOUNDS`` must read its reset value afterwards. ``make
+reset-edges-fails`` runs the harness on a synchronizer whose clocked copy is
+the asynchronous one, which must fail.
+
 5. Runs
 =======
 
@@ -252,7 +268,9 @@ Run               Coverage                                    Check             
                   N_MIN of 0 with N down to 1, N_MAX of       ``MEAN_DISTANCE``
                   65,535 against an overflowing step,
                   ``THRESHOLD`` written at swept delays
-                  after a rotation
+                  after a rotation, N_MIN of 1,567 above
+                  N_MAX of 98 over six slices without
+                  events (N stays 1,567)
 ``texture``       the ``texture`` case: eight patches in      every word against the model, the         DR-1, DR-12
                   each tile that move by the 48 non-zero      statistics of every slice against the
                   displacements and a still patch, noise      stream, a probe in the sweep within
