@@ -215,14 +215,22 @@ module top_rotation_control (
 
     assign lower_bound = (n_min == 16'd0) ? 16'd1 : n_min;
 
-    // max(lower bound, min(proposal, N_MAX)): the lower bound is applied to
-    // the result of the upper clamp, so that it wins when N_MIN lies above
-    // N_MAX.
-    logic [15:0] upper_clamped;
+    // max(lower bound, min(proposal, N_MAX)), so that the lower bound wins
+    // when N_MIN lies above N_MAX. The crossed bounds are compared beside the
+    // proposal rather than after the upper clamp, which keeps one comparator
+    // off the path from the proposal to N.
+    logic bounds_crossed;
+
+    assign bounds_crossed = n_max < lower_bound;
 
     always_comb begin
-        upper_clamped = (proposal > {1'b0, n_max}) ? n_max : proposal[15:0];
-        clamped       = (upper_clamped < lower_bound) ? lower_bound : upper_clamped;
+        clamped = proposal[15:0];
+        if (proposal > {1'b0, n_max}) begin
+            clamped = n_max;
+        end
+        if (proposal < {1'b0, lower_bound} || bounds_crossed) begin
+            clamped = lower_bound;
+        end
     end
 
     // A THRESHOLD write after the stepped values were taken cancels the
