@@ -89,14 +89,17 @@ outputs are cleared asynchronously. The register block's synchronizer
 therefore gives two copies of the reset. The asynchronous copy clears the
 four handshake outputs (``s_axil_awready``, ``s_axil_bvalid``,
 ``s_axil_arready``, ``s_axil_rvalid``) as soon as the pin falls. The clocked
-copy comes from a register beside the second stage, so it is asserted at the
-first ``axil_clk`` edge after the pin falls and released at the same edge as
-the asynchronous copy. Every register of the block without a reset pin takes
+copy comes from a register after the second stage, so it is asserted at the
+first ``axil_clk`` edge after the pin falls and released one edge after the
+asynchronous copy. Every register of the block without a reset pin takes
 the clocked copy: the configuration registers, their load enables, the
 strobes to the core and the block's own handshake state, from which the
-handshake outputs take their next state. A write whose handshake the reset
-interrupts can therefore still load the configuration at that first edge,
-and the reset values follow one ``axil_clk`` cycle later.
+handshake outputs take their next state. The handshake outputs therefore
+stay low until the clocked copy has been released, and a read presented as
+``axil_rst_n`` rises is taken at the fourth ``axil_clk`` edge. A write whose
+handshake the reset interrupts can still load the configuration at the
+first edge after the pin falls, and the reset values follow one
+``axil_clk`` cycle later.
 
 A reset of one domain alone has the effects given in the following table.
 

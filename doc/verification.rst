@@ -293,9 +293,9 @@ Run               Coverage                                    Check             
                   read-only and unmapped addresses, address   back-to-back events, clears fitting one   MR-3, MR-4
                   without data, held responses, write and     fixed latency in every trial, a read
                   read of one register in one cycle, 16       presented with the release of
-                  clears in a random word stream, reads       ``axil_rst_n`` taken on the third
+                  clears in a random word stream, reads       ``axil_rst_n`` taken on the fourth
                   presented as ``axil_rst_n`` rises, ``ID``   ``axil_clk`` edge. ``ID`` reads
-                  written with all strobes (all ones, its     0x0FE0_1201 with OKAY, every write to
+                  written with all strobes (all ones, its     0x0FE0_1400 with OKAY, every write to
                   inverted value, ``CLEAR``'s pattern) and    it gets SLVERR and leaves ``ID``, the
                   with byte 0 alone, offsets from 0x50 up;    writable registers and the counters as
                   then the HIGH_WATER cases: the FIFO held    they were, and 0x50 and above give
@@ -344,7 +344,7 @@ control logic at each level, and runs every run of the bench on each. Since a
 draw can miss the lines of a late change, ``make mutants-high-water`` also
 runs 13 hand-made mutants of the HIGH_WATER and ``CLEAR[1]`` lines (the
 threshold at 383 and 385, the flag not sticky, each clear lost or widened,
-the read bit moved or tied, ``ID_METAL`` back to 0) against the
+the read bit moved or tied, ``ID_METAL`` raised to 1) against the
 ``high_water`` and ``axil`` runs, in a scratch copy of ``rtl/``; the bench
 kills all 13. The survivors of the current draw and their answers are given
 in the following table.

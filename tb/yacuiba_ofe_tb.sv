@@ -1245,8 +1245,8 @@ module yacuiba_ofe_tb;
             s_axil_arvalid = 1'b0;
             do @(posedge axil_clk); while (seen_rvalid !== 1'b1);
             axil_release();
-            if (edges != 4)
-                fail($sformatf("read after the axil reset taken by edge %0d, expected edge 3", edges - 1));
+            if (edges != 5)
+                fail($sformatf("read after the axil reset taken by edge %0d, expected edge 4", edges - 1));
             check_reset_values();
         end
     endtask

@@ -33,13 +33,14 @@ module ofe_reset_sync (
     assign rst_n_out = second_stage | test_mode;
 
     // The same reset asserted at a clock edge, for flops without a reset pin
-    // whose data or enable it forms. The register samples the first stage
-    // beside the second one and has no reset pin, so it falls at the first
-    // edge after the pin and rises at the same edge as rst_n_out.
+    // whose data or enable it forms. The register after the second stage has
+    // no reset pin, so it falls at the first edge after rst_n_out and rises
+    // one edge after it. It takes the second stage rather than the first so
+    // that the first stage feeds only the second.
     logic clocked_stage;
 
     always_ff @(posedge clk) begin
-        clocked_stage <= first_stage;
+        clocked_stage <= second_stage;
     end
 
     assign rst_n_clocked = clocked_stage | test_mode;

@@ -135,7 +135,8 @@ module top_axil_regs (
     // at an edge, so that the configuration's load enables and the strobes'
     // data change only at axil_clk edges. The four handshake outputs take the
     // same next state and are also cleared asynchronously as soon as
-    // axil_rst_n falls. Both resets rise at the same edge, so both sets leave
+    // axil_rst_n falls. The next state holds both sets at 0 until the clocked
+    // reset has risen, one edge after the asynchronous one, so they leave
     // reset together and stay equal until the next reset.
     logic write_pending;
     logic read_pending;
