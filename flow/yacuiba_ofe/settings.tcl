@@ -131,7 +131,7 @@ set hold_margin             0.20
 # Routing
 # ----------------------------------------------------------------------------
 
-set layer_adjustment      {Metal2 0.60 Metal3 0.40 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment      {Metal2 0.60 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        20
 set routed_antenna_margin 10
