@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing repair on the extracted routed layout
+# Timing and tie-pair repair on the routed layout
 # ----------------------------------------------------------------------------
 
 source flow/scripts/load.tcl
@@ -131,8 +131,39 @@ proc standard_cells {} {
     return $result
 }
 
+# Each metal revision bit's two ties, by bit, and how far apart they stand
+proc revision_tie_pairs {} {
+    global block revision_ties
+    set pairs [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match [lindex $revision_ties 0] [$inst getName]]
+                && [regexp {g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit kind]} {
+            dict set pairs $bit $kind $inst
+        }
+    }
+    return $pairs
+}
+
+proc tie_distance {high low} {
+    lassign [$high getLocation] high_x high_y
+    lassign [$low getLocation] low_x low_y
+    return [expr {abs($high_x - $low_x) + abs($high_y - $low_y)}]
+}
+
 extract_timing
 set failures [timing_summary "on the routed layout"]
+
+# A metal-only revision moves a bit from one tie to the other on Metal1 and
+# Metal2, so the two must stand side by side. Legalization can part them.
+set tie_reach 10.0
+if {[info exists revision_ties]} {
+    dict for {bit pair} [revision_tie_pairs] {
+        if {[tie_distance [dict get $pair high] [dict get $pair low]] > $tie_reach * [$block getDefUnits]} {
+            lappend failures revision_ties
+            break
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -171,6 +202,45 @@ if {$failures eq {}} {
     if {"hold" in $failures} {
         set eco_hold_margin 0.03
         repair_timing -hold -hold_margin $eco_hold_margin
+    }
+
+    # The tie-low cells are interchangeable, so they trade places, nearest
+    # pairs first, until each stands beside its bit's tie-high
+    if {"revision_ties" in $failures} {
+        set pairs  [revision_tie_pairs]
+        set places [lmap bit [dict keys $pairs] {
+            set low [dict get $pairs $bit low]
+            list {*}[$low getLocation] [$low getOrient]
+        }]
+        set choices {}
+        dict for {bit pair} $pairs {
+            lassign [[dict get $pair high] getLocation] high_x high_y
+            for {set index 0} {$index < [llength $places]} {incr index} {
+                lassign [lindex $places $index] x y
+                lappend choices [list [expr {abs($x - $high_x) + abs($y - $high_y)}] $bit $index]
+            }
+        }
+        set placed_bits {}
+        set used_places {}
+        foreach choice [lsort -integer -index 0 $choices] {
+            lassign $choice distance bit index
+            if {$bit in $placed_bits || $index in $used_places} {
+                continue
+            }
+            lappend placed_bits $bit
+            lappend used_places $index
+            lassign [lindex $places $index] x y orient
+            set low [dict get $pairs $bit low]
+            $low setOrient $orient
+            $low setLocation $x $y
+        }
+        dict for {bit pair} $pairs {
+            set apart [expr {[tie_distance [dict get $pair high] [dict get $pair low]] / double([$block getDefUnits])}]
+            puts [format "ECO revision bit %s: ties %.2f um apart" $bit $apart]
+            if {$apart > $tie_reach} {
+                error [format "revision bit %s: its ties stand %.2f um apart" $bit $apart]
+            }
+        }
     }
 
     # Only new, resized and moved cells are legalized
