@@ -56,34 +56,35 @@ lower than sign-off by the reference register's early and late spread, up to
 0.2515 ns on the release 1.2 top (run 025).
 
 The views of the following table are built by ``make handoff``, which run
-021 ran on the release 1.1 layouts in its clean ``make signoff``; the column
-gives the run whose sign-off made the netlists and parasitics. The figures
+029 ran on the release 1.4 layouts in a clean run of ``make signoff``'s
+steps; the column gives the run whose sign-off made the netlists and
+parasitics. The figures
 of the other sections are those of runs 017, 019, 020 and 021, as each
 names.
 
 =======================================  =======  ========  ===============================  ===========
 File under ``build/handoff/``            Level    Corner    Built by                         Run
 =======================================  =======  ========  ===============================  ===========
-``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 021
-``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 021
-``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 021
-``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 021
-``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 021
-``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 021
-``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 021
-``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 021
-``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 021
-``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 021
-``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 021
-``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 021
-``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 021
-``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 021
-``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 021
-``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 021
-``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 021
-``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 021
-``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 021
-``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 021
+``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 029
+``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 029
+``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 029
+``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 029
+``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 029
+``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 029
+``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 029
+``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 029
+``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 029
+``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 029
+``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 029
+``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 029
+``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 029
+``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 029
+``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 029
+``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 029
+``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 029
+``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 029
+``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 029
+``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 029
 =======================================  =======  ========  ===============================  ===========
 
 The top's GDS is complete. It holds the tiles' layouts, the kit's cell and
@@ -139,26 +140,22 @@ the die's south-west corner to the pin centre. The exact order, layer and
 offset of every pin is in ``flow/yacuiba_ofe/pin_order.txt``, which the
 floorplan reads and the floorplan check holds the layout to.
 
-==================================================  =======  ===========  ======  ==============================
-Group                                               Edge     Layer        Pins    Offset along the edge (um)
-==================================================  =======  ===========  ======  ==============================
-``ev_valid``, ``ev_ready``, ``ev_data``             west     Metal3       34      1,176.84 to 1,232.28
-``sensor_clk``, ``sensor_rst_n``                    west     Metal3       2       1,233.96 to 1,235.64
-``scan_en``, ``test_mode``                          west     Metal3       2       1,237.32 to 1,239.00
-``scan_in``, ``scan_out`` bits 0 to 3, 8 to 11,     west     Metal3       22      1,240.68 to 1,275.96
-16 to 18
-``m_axis_tvalid``, ``m_axis_tready``,               east     Metal3       66      1,071.00 to 1,180.20
-``m_axis_tdata``
-``core_clk``, ``core_rst_n``, ``axil_clk``,         east     Metal3       4       1,181.88 to 1,186.92
-``axil_rst_n``
-``s_axil_`` write, response and read channels       east     Metal3       98      1,188.60 to 1,351.56
-``scan_in``, ``scan_out`` bits 4 to 7, 12 to 15,    east     Metal3       18      1,353.24 to 1,381.80
-19
-``VDD``                                             west,    TopMetal2    160     80.24 to 2,420.24
-                                                    east
-``VSS``                                             west,    TopMetal2    160     50.24 to 2,390.24
-                                                    east
-==================================================  =======  ===========  ======  ==============================
+==========================================================  =======  ===========  ======  ==============================
+Group                                                       Edge     Layer        Pins    Offset along the edge (um)
+==========================================================  =======  ===========  ======  ==============================
+``ev_valid``, ``ev_ready``, ``ev_data``                     west     Metal3       34      1,176.84 to 1,232.28
+``sensor_clk``, ``sensor_rst_n``                            west     Metal3       2       1,233.96 to 1,235.64
+``scan_en``, ``test_mode``                                  west     Metal3       2       1,237.32 to 1,239.00
+``scan_in``, ``scan_out`` bits 0 to 3, 8 to 11, 16 to 18    west     Metal3       22      1,240.68 to 1,275.96
+``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``      east     Metal3       66      1,071.00 to 1,180.20
+``core_clk``, ``core_rst_n``, ``axil_clk``, ``axil_rst_n``  east     Metal3       4       1,181.88 to 1,186.92
+``s_axil_`` write, response and read channels               east     Metal3       98      1,188.60 to 1,351.56
+``scan_in``, ``scan_out`` bits 4 to 7, 12 to 15, 19         east     Metal3       18      1,353.24 to 1,381.80
+``VDD``                                                     west,    TopMetal2    160     80.24 to 2,420.24
+                                                            east
+``VSS``                                                     west,    TopMetal2    160     50.24 to 2,390.24
+                                                            east
+==========================================================  =======  ===========  ======  ==============================
 
 The west edge holds 60 signal pins and the east edge 186. The event, stream
 and AXI4-Lite pins follow the order of the interface description, with bit 0
@@ -181,8 +178,7 @@ frame are given in the following table. The port edge is south, and
 Group                                               Edge     Layer     Pins    Offset along the edge (um)
 ==================================================  =======  ========  ======  ============================
 ``evt_valid``, ``evt_data``, ``evt_credit``         south    Metal2    33      584.64 to 707.52
-``tile_id``, ``core_rst_n``, ``scan_en``,           south    Metal2    13      711.36 to 757.44
-``test_mode``, ``scan_in``, ``scan_out``
+``tile_id``, ``core_rst_n``, scan and test pins     south    Metal2    13      711.36 to 757.44
 ``core_clk``                                        south    Metal2    1       761.28
 ``rot_pulse``, ``rot_ready``                        south    Metal2    2       765.12 to 768.96
 ``flow_valid``, ``flow_data``, ``flow_credit``      south    Metal2    50      772.80 to 960.96
@@ -593,27 +589,27 @@ Every flip-flop of the block is a scan flip-flop, and no chain mixes clocks.
 The 20 chains come out on ``scan_in`` and ``scan_out``, bit n of one to bit n
 of the other, as the following table gives. Bits 15:0 carry tile t's chain k
 at bit 4 t + k. The lengths are those of the scan shift check on the routed
-netlists in run 017, which found every chain whole, in order and with no
-inversion.
+netlists of release 1.4 in run 029, which found every chain whole, in order
+and with no inversion.
 
 ============  ============  ==================================  ===========  =============
 Bits          Clock         Registers of                        Length       Pins at
 ============  ============  ==================================  ===========  =============
-0 to 3        core_clk      ``u_tile0``, chains 0 to 3          699, 699,    west
-                                                                699, 700
-4 to 7        core_clk      ``u_tile1``, chains 0 to 3          699, 699,    east
-                                                                699, 700
-8 to 11       core_clk      ``u_tile2``, chains 0 to 3          699, 699,    west
-                                                                699, 700
-12 to 15      core_clk      ``u_tile3``, chains 0 to 3          699, 699,    east
-                                                                699, 700
-16, 17        core_clk      top                                 1,120 each   west
-18            sensor_clk    top                                 83           west
-19            axil_clk      top                                 164          east
+0 to 3        core_clk      ``u_tile0``, chains 0 to 3          705, 705,    west
+                                                                706, 706
+4 to 7        core_clk      ``u_tile1``, chains 0 to 3          705, 705,    east
+                                                                706, 706
+8 to 11       core_clk      ``u_tile2``, chains 0 to 3          705, 705,    west
+                                                                706, 706
+12 to 15      core_clk      ``u_tile3``, chains 0 to 3          705, 705,    east
+                                                                706, 706
+16, 17        core_clk      top                                 1,126 each   west
+18            sensor_clk    top                                 85           west
+19            axil_clk      top                                 173          east
 ============  ============  ==================================  ===========  =============
 
-The chains hold 13,675 registers in all, and the longest has 1,120. A full
-load therefore takes 1,120 shift cycles, 44.8 us at 40 ns.
+The chains hold 13,798 registers in all, and the longest has 1,126. A full
+load therefore takes 1,126 shift cycles, 45.0 us at 40 ns.
 
 The modes are set by two pins. In the ``func`` mode ``scan_en`` and
 ``test_mode`` are 0. In the ``shift`` mode both are 1 and every clock pin
@@ -634,10 +630,10 @@ cycle and the change of ``scan_en`` between shift and capture are not timed.
 
 Software reads the revision of the block from the read-only register ``ID``
 at offset 0x4C of the AXI4-Lite map (interface description, section 2).
-Release 1.2 reads 0x0FE0_1200. The upper half is the block code 0x0FE0 and
-the next byte the release of the base layers, 0x12 for release 1.2, both
+Release 1.4 reads 0x0FE0_1400. The upper half is the block code 0x0FE0 and
+the next byte the release of the base layers, 0x14 for release 1.4, both
 constants of the register block. The low byte is the metal revision, which
-reads 0x00 in release 1.2 and counts the metal-only revisions made on these
+reads 0x00 in release 1.4 and counts the metal-only revisions made on these
 base layers. A write to ``ID`` returns SLVERR and changes nothing.
 
 Each bit of the metal revision comes from a pair of tie cells, one tie-high
@@ -646,7 +642,7 @@ multiplexer (``u_axil_regs.u_revision.g_bit[i].u_high`` and ``.u_low``).
 The bit's net is joined to one of them, and the net runs on Metal1 and
 Metal2 only, so that a revision changes the bit by moving that short net to
 the other tie on the same two layers. The following table gives the wiring
-of release 1.2, as ``make revision-report`` reads it from the routed top.
+of release 1.4, as ``make revision-report`` reads it from the routed top.
 
 ====  =====  =========================  ==============  ==============
 Bit   Value  Tie joined                 Layers          Reader
@@ -671,7 +667,7 @@ no clock gate can join the tree in metal. A small cluster with delay cells
 and a flop stands inside each macro channel of the tile, because a fix at a
 macro input needs the input's hold delay close to the pin.
 
-The following table gives the clusters of release 1.2 by level and clock.
+The following table gives the clusters of release 1.4 by level and clock.
 
 =================  ================  =========  ===========  ============================================
 Level              Clock             Clusters   Spare area   Regions, in the order of the data flow
@@ -713,117 +709,50 @@ The decap cells and the Activ fill are never redone, and any added, removed
 or moved cell stops the stage. The sign-off command's ``[frozen]`` check
 with ``keep = ["base_layers"]`` then holds the changed layout to the
 release, and the routed clock check, flat timing and the fill bound are run
-again.
+again. The stage and its cases are outside the build and CI. Release 1.3
+was made with it, and ``make signoff`` runs that flow at commit
+``944be78``.
 
-13. Metal revision 1 (release 1.3)
-==================================
+13. Releases
+============
 
-Release 1.3 is metal revision 1 of the release 1.2 base layers. It adds one
-function to the top, the sticky flag HIGH_WATER in ``FIFO_LEVEL[31]`` with
-its clear bit ``CLEAR[1]`` (interface description, sections 2 and 4), and
-moves bit 0 of the metal revision to its tie-high, so ``ID`` reads
-0x0FE0_1201. The tile is release 1.2's tile, unchanged to the bit, and so are
-its views. Software can tell the revisions apart by ``ID``: HIGH_WATER and
-``CLEAR[1]`` are present when MAJOR is 0x12 and METAL is 1 or more. On
-release 1.2, bit 31 of ``FIFO_LEVEL`` reads 0 and a write of ``CLEAR[1]``
-does nothing.
+The releases of the block are given in the following table. Each was signed
+off whole at both levels by the sign-off command with the release bars. A
+later release replaces an earlier one, and the views of section 1 are those
+of release 1.4.
+
+=======  ===========  ============  ==============================================
+Release  Commit       ``ID``        Change
+=======  ===========  ============  ==============================================
+1.2      ``56c43dd``  0x0FE0_1200   spare cells, revision ties, denser fill
+1.3      ``7fa1a48``  0x0FE0_1201   HIGH_WATER and ``CLEAR[1]``, in metal only on
+                                    the release 1.2 base layers
+1.4      ``8e37aa6``  0x0FE0_1400   new top base layers with two fixes of the top
+=======  ===========  ============  ==============================================
+
+Release 1.4 keeps the tile of release 1.2 to the bit (``8_fill`` DEF sha256
+``f41aee3e...``, the same views) and lays the top out anew from the RTL. It
+keeps every function of release 1.3 and changes the top in two places. With
+``N_MIN`` above ``N_MAX`` the lower bound now wins at every update of N,
+where release 1.3 alternated between the two bounds. The register block's
+configuration registers, load enables and strobes now take a copy of
+``axil_rst_n`` that is asserted at an ``axil_clk`` edge, so that a
+register-block reset reaches the engine only as a timed path, and the
+AXI4-Lite outputs take a read presented as ``axil_rst_n`` rises one
+``axil_clk`` cycle later than before (specification, section 2.2).
+Software can tell the releases apart by ``ID``. HIGH_WATER and ``CLEAR[1]``
+are present when MAJOR is 0x14 or more, and with MAJOR 0x12 when METAL is 1
+or more.
 
 Software that sets the slice threshold reads ``FIFO_LEVEL`` at the end of
 each interval. Bit 31 set means that the FIFO macro held 384 events or more at
 some time since the last clear, and a write of 0x2 to ``CLEAR`` re-arms the flag
 without clearing the status counters.
 
-13.1 Base
----------
-
-The base layers are rebuilt from the repository's history by release 1.2's
-own sources and flow at the thread count that release was built with, 6,
-whatever the command line gives (``make base``, ``flow/base.sh``). The build
-stops before the metal-only stage when either level's ``8_fill`` DEF differs
-from the sums committed in ``flow/base/release_1.2.sha256``, or when the
-commit is not in the history. The following table gives the sums.
-
-===============  ====================================================================
-Level            sha256 of ``8_fill.def``, release 1.2 (commit ``56c43dd``)
-===============  ====================================================================
-``ofe_tile``     ``f41aee3e4a9b03c7dab4a1e0eed9d393cbb1480680c1e87075ed3af96f95a5d1``
-``yacuiba_ofe``  ``2df271cb4d654d96bf9903a10df1a9e13c18b1384e841d05ff10ea246f710411``
-===============  ====================================================================
-
-The top's sign-off configuration holds the release 1.3 top to that rebuilt
-release 1.2 top with ``[frozen]`` and ``keep = ["base_layers"]``, so the same
-cells stand in the same places, fill cells included.
-
-13.2 Spares used
-----------------
-
-The change took 9 of the top's 240 spare cells (ties not counted), as the
-following table gives from ``make spare-report``. The flag is a ``core_clk``
-spare flop of the register-block cluster beside the status counters, 151 um
-from the centre of the registers of its data cone and its load, and the
-``CLEAR[1]`` strobe an ``axil_clk`` spare flop 171 um from its own centre.
-Both flops were on their clock's tree and in their scan chains already, and
-their reset pins stay on their ties, since the flag clears through its data
-input.
-
-=====================  ==========  ==============================================
-Use                    Clock       Spares
-=====================  ==========  ==============================================
-HIGH_WATER             core_clk    ``spare_regs_core0_flop0``; the AND-OR and
-                                   OR-AND-invert gates of ``regs_core0`` and a
-                                   NOR gate of ``regs_core1``
-``CLEAR[1]`` strobe    axil_clk    ``spare_regs_axil2_flop0``; an inverter, a NAND
-                                   and a NOR gate of ``regs_axil2``
-Read data bit 31       axil_clk    one AND-OR gate of ``regs_axil0`` on the data
-                                   of ``s_axil_rdata[31]``
-=====================  ==========  ==============================================
-
-The spares left are 231 gates and flops, 14 of the 16 spare flops among
-them.
-
-13.3 Masks
-----------
-
-A layer-by-layer comparison of the two top GDS files (``make gds-layers``),
-by shapes in each cell with the via cells written out where they are
-placed, gives the mask layers of metal revision 1 with their shape counts in the
-following table, from the released layout (run 027). TopMetal2, TopVia2 and every base layer (Activ, GatPoly, Cont,
-the implants, NWell and the Activ and poly fill) show no difference, and no
-placed cell changed.
-
-=================  ============  ============  ===========  =========
-Layer              Release 1.2   Release 1.3   Removed      Added
-=================  ============  ============  ===========  =========
-Metal1             166,399       166,392       59           52
-Via1               154,551       154,549       36           34
-Metal2             403,733       403,768       122          157
-Via2               139,333       139,364       18           49
-Metal3             228,407       228,568       36           197
-Via3               57,492        57,544        2            54
-Metal4             64,142        64,289        3            150
-Via4               199,380       199,422       0            42
-Metal5             47,525        47,637        0            112
-TopVia1            19,672        19,698        0            26
-TopMetal1          12,621        12,682        0            61
-Fill, Metal1       24,414        24,412        2            0
-Fill, Metal2       116,638       116,619       22           3
-Fill, Metal3       112,441       112,391       73           23
-Fill, Metal4       107,211       107,153       126          68
-Fill, Metal5       114,129       113,970       165          6
-Fill, TopMetal1    12,619        12,602        37           20
-=================  ============  ============  ===========  =========
-
 14. Open items
 ==============
 
 The following items are open for the integration.
-
-* The released top of release 1.3 is the layout of run 027 (``8_fill`` DEF
-  sha256 ``8ea660561467fb44acf57e789a90af186b9bcbd04b15211b112074d14375dbe7``).
-  The metal-only stage of the release commit ended its first detailed route
-  on a wall-clock limit, so a rebuild of that commit may route the flag's
-  output net otherwise; the stage is held to counts of iterations after the
-  release commit (run 028).
 
 * The fill is not in the parasitic views, and its effect is bounded by
   run 024's extraction with grounded fill, at each level and flat (setup at
@@ -831,11 +760,16 @@ The following items are open for the integration.
 * The tile's LEF names its TopMetal2 fill strips in comments, not as
   obstructions (section 9).
 * The SRAM macros were checked as black boxes in DRC and LVS.
-* The top's hold cells take 9.6% of its cell area (9.7% without the spare
-  cells) against the limit of 10%, 0.3 points more than in release 1.1,
-  and flat hold at the fast corner is met with little room.
+* The top's hold cells take 9.4% of its cell area (9.5% without the spare
+  cells) against the limit of 10%, and flat hold at the fast corner is met
+  with little room.
 * A metal-only change can use only the spare cells of section 12, and a
-  register far from a cluster costs up to 679 um of wire at the top
-  (``core_clk``) and 885 um (``axil_clk``).
+  register far from a cluster costs up to 684 um of wire at the top
+  (``core_clk``) and 858 um (``axil_clk``).
+* The register block's clocked reset is one register after the
+  synchronizer's second stage. As ``axil_rst_n`` falls it samples an
+  asynchronous change, so it can resolve late in that one cycle, as a
+  synchronizer's first stage does; the configuration stays in reset for at
+  least seven more edges. No failure rate is computed for it.
 * Some branches stay unreached by the bench: 6 of the block's 405, 2 of
   them in the tile (run 017). Run 010 lists them.

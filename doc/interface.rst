@@ -208,72 +208,69 @@ one-cycle strobes: each cycle in which one is high carries one word.
 Wherever two requests can meet on one register or resource, the outcome is
 given in the following table.
 
-=========================================================  ==========================================
-Requests in the same cycle                                 Outcome
-=========================================================  ==========================================
-AXI4-Lite write and read of one register                   The read returns the value before the
-                                                           write.
-AXI4-Lite write and read of ``ID``                         The write gets SLVERR and changes
-                                                           nothing. The read returns the ``ID``
-                                                           value with OKAY.
-AXI4-Lite write address without write data, or the         The write waits until both are valid.
-reverse
-``CLEAR[0]`` and a counter increment in either of its      The clear wins, and the counter reads 0
-two ``core_clk`` cycles                                    afterwards. HIGH_WATER is unchanged.
-``CLEAR[1]`` alone                                         HIGH_WATER is cleared and the counters
-                                                           keep counting.
-``CLEAR[0]`` and ``CLEAR[1]`` in one write                 Both the counters and HIGH_WATER are
-                                                           cleared.
-``CLEAR[1]`` and a level of 384 or more in either of its   The clear wins, and HIGH_WATER reads 0 at
-two ``core_clk`` cycles                                    the end of both. It is set again one
-                                                           cycle after the clear if the level is
-                                                           still 384 or more then.
-Read of ``FIFO_LEVEL`` and a write of ``CLEAR[1]``         A read in the cycle of the write returns
-                                                           HIGH_WATER from before the clear. A read
-                                                           in the next ``axil_clk`` cycle returns 0
-                                                           in bit 31.
-Read of ``FIFO_LEVEL`` and the core reset                  A read while the core domain is in
-                                                           reset returns 0. A read in the cycle in
-                                                           which the reset clears the domain returns
-                                                           the whole word from before it, and the
-                                                           next read returns 0.
-Write of ``THRESHOLD`` and an update of N                  The write wins.
-Write of ``CTRL``, ``MATCH_LIMITS`` while a match runs     The tiles see the new value two
-                                                           ``core_clk`` cycles after the write. A
-                                                           match in progress may judge each scale
-                                                           with either value.
-Write of ``THRESHOLD``, ``BOUNDS``, ``BAND`` or             The controller uses the value present at
-``CYCLE_LIMIT`` while the controller uses them             each cycle; ``BOUNDS`` and ``BAND`` act
-                                                           at the next update of N.
-Counter at 0xFFFF_FFFF and an increment                    The counter wraps to 0.
-``axil_rst_n`` and an AXI4-Lite transfer                   The transfer is lost; no response is
-                                                           given for it. A write that was being
-                                                           taken when the pin fell can still load
-                                                           its register at the next ``axil_clk``
-                                                           edge, and the reset value follows one
-                                                           cycle later.
-Event copies for several tiles                             All copies are written in the same cycle,
-                                                           or none.
-Rotation due and an event at the FIFO output               The event waits until N has been updated
-                                                           and goes into the next slice.
-Stream words of two tiles                                  Round-robin, starting after the tile
-                                                           last served.
-Tile's own statistics word and a word on ``stat_in``       The forwarded word wins, and the own
-                                                           word waits for an idle cycle. A later
-                                                           rotation replaces an own word that is
-                                                           still waiting.
-Event write and sweep clear of one word                    The event write goes first; the sweep
-                                                           skips a flagged word.
-Rotation during an event's writes                          All writes of the event go to the macro
-                                                           that was accumulating at its first write.
-Rotation during a match                                    The match is abandoned and counted.
-Event pop in the two cycles before a tile's roles change   The event goes into the new slice, and
-                                                           a match started at its pop is abandoned
-                                                           and counted. This does not occur in
-                                                           the engine, because the top decides a
-                                                           rotation only once every event credit
-                                                           has returned.
-Event pop with the engine busy                             The event is accumulated and not matched.
-FIFO write and read in one cycle                           Both happen; the level seen by the read
-                                                           side follows within 3 ``core_clk`` cycles.
-=========================================================  ==========================================
+======================================================================  ==========================================
+Requests in the same cycle                                              Outcome
+======================================================================  ==========================================
+AXI4-Lite write and read of one register                                The read returns the value before the
+                                                                        write.
+AXI4-Lite write and read of ``ID``                                      The write gets SLVERR and changes nothing.
+                                                                        The read returns the ``ID`` value with
+                                                                        OKAY.
+AXI4-Lite write address without data, or the reverse                    The write waits until both are valid.
+``CLEAR[0]`` and a counter increment in its two ``core_clk`` cycles     The clear wins, and the counter reads 0
+                                                                        afterwards. HIGH_WATER is unchanged.
+``CLEAR[1]`` alone                                                      HIGH_WATER is cleared and the counters
+                                                                        keep counting.
+``CLEAR[0]`` and ``CLEAR[1]`` in one write                              Both the counters and HIGH_WATER are
+                                                                        cleared.
+``CLEAR[1]`` and a level of 384 or more in its two ``core_clk`` cycles  The clear wins, and HIGH_WATER reads 0 at
+                                                                        the end of both. It is set again one cycle
+                                                                        after the clear if the level is still 384
+                                                                        or more then.
+Read of ``FIFO_LEVEL`` and a write of ``CLEAR[1]``                      A read in the cycle of the write returns
+                                                                        HIGH_WATER from before the clear. A read
+                                                                        in the next ``axil_clk`` cycle returns 0
+                                                                        in bit 31.
+Read of ``FIFO_LEVEL`` and the core reset                               A read while the core domain is in reset
+                                                                        returns 0. A read in the cycle in which
+                                                                        the reset clears the domain returns the
+                                                                        whole word from before it, and the next
+                                                                        read returns 0.
+Write of ``THRESHOLD`` and an update of N                               The write wins.
+Write of ``CTRL``, ``MATCH_LIMITS`` while a match runs                  The tiles see the new value two
+                                                                        ``core_clk`` cycles after the write. A
+                                                                        match in progress may judge each scale
+                                                                        with either value.
+Write of ``THRESHOLD``, ``BOUNDS``, ``BAND``, ``CYCLE_LIMIT`` in use    The controller uses the value present at
+                                                                        each cycle; ``BOUNDS`` and ``BAND`` act at
+                                                                        the next update of N.
+Counter at 0xFFFF_FFFF and an increment                                 The counter wraps to 0.
+``axil_rst_n`` and an AXI4-Lite transfer                                The transfer is lost; no response is given
+                                                                        for it. A write that was being taken when
+                                                                        the pin fell can still load its register
+                                                                        at the next ``axil_clk`` edge, and the
+                                                                        reset value follows one cycle later.
+Event copies for several tiles                                          All copies are written in the same cycle,
+                                                                        or none.
+Rotation due and an event at the FIFO output                            The event waits until N has been updated
+                                                                        and goes into the next slice.
+Stream words of two tiles                                               Round-robin, starting after the tile last
+                                                                        served.
+Tile's own statistics word and a word on ``stat_in``                    The forwarded word wins, and the own word
+                                                                        waits for an idle cycle. A later rotation
+                                                                        replaces an own word that is still
+                                                                        waiting.
+Event write and sweep clear of one word                                 The event write goes first; the sweep
+                                                                        skips a flagged word.
+Rotation during an event's writes                                       All writes of the event go to the macro
+                                                                        that was accumulating at its first write.
+Rotation during a match                                                 The match is abandoned and counted.
+Event pop in the two cycles before a tile's roles change                The event goes into the new slice, and a
+                                                                        match started at its pop is abandoned and
+                                                                        counted. This does not occur in the
+                                                                        engine, because the top decides a rotation
+                                                                        only once every event credit has returned.
+Event pop with the engine busy                                          The event is accumulated and not matched.
+FIFO write and read in one cycle                                        Both happen; the level seen by the read
+                                                                        side follows within 3 ``core_clk`` cycles.
+======================================================================  ==========================================

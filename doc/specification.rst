@@ -451,14 +451,13 @@ queue empty, and no other event reaches the tile before the word is queued.
 With ``m_axis_tready`` high and no other word in the merge, the times at C = 4
 are given in the following table.
 
-===========================================================  ===================
-Interval                                                     ``core_clk`` cycles
-===========================================================  ===================
-Pop of the event to its flow word entering the output queue  75
-``evt_valid`` to ``flow_valid`` at the tile's pins           79
-``sensor_clk`` edge after the acceptance on ``ev_`` to the   90
-``core_clk`` edge that takes the word on ``m_axis_``
-===========================================================  ===================
+===========================================================================  ===================
+Interval                                                                     ``core_clk`` cycles
+===========================================================================  ===================
+Pop of the event to its flow word entering the output queue                  75
+``evt_valid`` to ``flow_valid`` at the tile's pins                           79
+``sensor_clk`` edge after an ``ev_`` acceptance to the ``m_axis_`` transfer  90
+===========================================================================  ===================
 
 The last interval counts ``core_clk`` edges from the ``sensor_clk`` edge that
 moves the FIFO's write pointer, so the crossing adds no cycle to it. Only a

@@ -75,8 +75,7 @@ Point                                  Model
 Mean distance                          16 x distance sum / matches, truncated,
                                        saturating at 1,023
 Rotation due on the count              when the slice count reaches or passes N
-``THRESHOLD_NOW`` with ``THRESHOLD``   1, the N in use
-of 0
+``THRESHOLD_NOW`` at ``THRESHOLD`` 0   1, the N in use
 Clamp with N_MIN above N_MAX           the lower bound wins
 N after a core reset                   ``THRESHOLD``
 ``CLEAR`` with byte 0 not strobed      no clear

@@ -94,4 +94,5 @@ Run    Record                                      Decision
 026    ``026_release_candidate.rst``               release 1.3 candidate: SIGNOFF PASS at both levels, scripts not ended
 027    ``027_release.rst``                         release 1.3: clean make signoff, SIGNOFF PASS at both levels
 028    ``028_after_release.rst``                   metal-only stage held to iterations; tile trial through sign-off
+029    ``029_release.rst``                         release 1.4: new top with two RTL fixes, SIGNOFF PASS at both levels
 =====  ==========================================  =====================================================

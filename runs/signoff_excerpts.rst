@@ -482,3 +482,88 @@ Top::
     exceptions=12 excepted_endpoints=54 max_delays_ns=8.51
     match_column_cycles=368
     SIGNOFF PASS yacuiba_ofe: 32 passed; not applicable: rebuilt, faults
+
+Run 029, release 1.4 ``8e37aa6``
+================================
+
+The check lines and verdicts of the two whole sign-off runs with the release
+bars in the clean clone of run 029, tile first and then the top, copied from
+the logs as printed (figure lines cut at 150 characters).
+
+Tile::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 19 s
+    PASS  crossings    2 of 2 items passed, 40 s
+    PASS  placement    3 of 3 items passed, 66 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  parasitics   3 of 3 items passed, 163 s
+    PASS  electrical   19 of 19 items passed, 164 s
+    PASS  slack        36 of 36 items passed, 164 s
+    PASS  corners      12 of 12 items passed, 165 s
+    PASS  macros       7 of 7 items passed, 1885 s
+    PASS  routing      6 of 6 items passed, 2468 s
+    PASS  antenna      1 of 1 items passed, 2498 s
+    PASS  constrained  19 of 19 items passed, 2515 s
+    PASS  clocks       10 of 10 items passed, 2515 s
+    PASS  exceptions   3 of 3 items passed, 2516 s
+    PASS  sdc          20 of 20 items passed, 2516 s
+    PASS  bench        15 of 15 items passed, 2536 s
+    PASS  coverage     3 of 3 items passed, 2536 s
+    PASS  lvs          10 of 10 items passed, 2706 s
+    PASS  rtl          6 of 6 items passed, 3229 s
+    PASS  power        3 of 3 items passed, 3310 s
+    PASS  mutants      2 of 2 items passed, 3413 s
+    PASS  ir           2 of 2 items passed, 3425 s
+    PASS  drc          3 of 3 items passed, 3614 s
+    PASS  gatesim      24 of 24 items passed, 4155 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=16327 die_area_um2=1.5487e+06 core_area_um2=1.5275e+06 cell_
+    SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 13 s
+    PASS  placement    3 of 3 items passed, 24 s
+    PASS  crossings    5 of 5 items passed, 36 s
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  antenna      1 of 1 items passed, 128 s
+    PASS  rtl          6 of 6 items passed, 1766 s
+    PASS  parasitics   3 of 3 items passed, 1795 s
+    PASS  electrical   19 of 19 items passed, 1795 s
+    PASS  slack        42 of 42 items passed, 1795 s
+    PASS  corners      12 of 12 items passed, 1796 s
+    PASS  grid         7 of 7 items passed, 1851 s
+    PASS  clocks       22 of 22 items passed, 1877 s
+    PASS  constrained  19 of 19 items passed, 1877 s
+    PASS  exceptions   3 of 3 items passed, 1878 s
+    PASS  sdc          24 of 24 items passed, 1878 s
+    PASS  lvs          11 of 11 items passed, 2688 s
+    PASS  coverage     3 of 3 items passed, 2707 s
+    PASS  routing      6 of 6 items passed, 2728 s
+    PASS  macros       11 of 11 items passed, 2729 s
+    PASS  bench        17 of 17 items passed, 2749 s
+    PASS  power        5 of 5 items passed, 3515 s
+    PASS  ir           2 of 2 items passed, 3679 s
+    PASS  drc          3 of 3 items passed, 3706 s
+    PASS  gatesim      24 of 24 items passed, 4367 s
+    PASS  mutants      2 of 2 items passed, 4595 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=7491 die_area_um2=7.7307e+06 core_area_um2=1.0382e+06 cell_a
+    SIGNOFF PASS yacuiba_ofe: 31 passed; not applicable: frozen, rebuilt, faults
