@@ -104,14 +104,20 @@ for name, (number, prefix) in top_choices.items():
                                 "space_to_fill": rule(f"{prefix}_b"), "space_to_non_fill": rule(f"{prefix}_c")}}
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.router_rules)), exist_ok=True)
-# The whole set, and the same split at TopMetal2 for a level that fills that
-# layer only between lanes kept for the level above
+# The whole set; the same split at TopMetal2 for a level that fills that
+# layer only between lanes kept for the level above; and split between
+# Metal1 to Metal5 and the TopMetals for a level whose TopMetal fill keeps
+# further off its blocks than its other fill
 header = {"generated_by": "flow/fill_rules.py from the kit's rule values"}
 folder = os.path.dirname(os.path.abspath(arguments.router_rules))
 for path, chosen in [(arguments.router_rules, layers),
                      (os.path.join(folder, "rules_below_topmetal2.json"),
                       {name: layer for name, layer in layers.items() if name != "TopMetal2"}),
-                     (os.path.join(folder, "rules_topmetal2.json"), {"TopMetal2": layers["TopMetal2"]})]:
+                     (os.path.join(folder, "rules_topmetal2.json"), {"TopMetal2": layers["TopMetal2"]}),
+                     (os.path.join(folder, "rules_metal.json"),
+                      {name: layer for name, layer in layers.items() if name in metal_choices}),
+                     (os.path.join(folder, "rules_topmetal.json"),
+                      {name: layer for name, layer in layers.items() if name in top_choices})]:
     with open(path, "w") as file:
         json.dump(header | {"layers": chosen}, file, indent=1)
 

@@ -15,9 +15,13 @@ gds   = "build/yacuiba_ofe/yacuiba_ofe.gds"
 # Decks
 # ==============================================================
 
-# The kit's density rules, on the GDS with its metal and Activ fill
+# The kit's density rules, on the GDS with its metal and Activ fill, and the
+# kit's full rule deck beside its main one: the filler width and space rules
+# are only in the full deck, which a release run of this size leaves out
+# unless it is asked for
 [decks]
 density = true
+extra_rules = true
 
 # ==============================================================
 # Macros and hardened tiles

@@ -18,6 +18,7 @@ set decap_wire_space    0.30
 # which is less than the kit's space from fill to metal
 set fill_edge_space     0.50
 set fill_block_space    0.00
+set fill_topmetal_block_space 0.00
 set fill_pin_space      1.50
 set fill_clock_space    2.00
 

@@ -159,50 +159,65 @@ puts "Decap cells  $swapped in place of $fill_master, $kept fill cells kept besi
 # ----------------------------------------------------------------------------
 
 # Rectangles of the die, less its edge band and the outlines of hardened
-# blocks, which fill themselves
-set edge [units $fill_edge_space]
-set blocked {}
-foreach inst [macro_instances] {
-    if {[[$inst getMaster] getName] in [dict keys $block_views]} {
-        set bbox [$inst getBBox]
-        lappend blocked [grown [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] [units $fill_block_space]]
-    }
-}
-set x_edges [list [expr {[$die xMin] + $edge}] [expr {[$die xMax] - $edge}]]
-foreach box $blocked {
-    lappend x_edges [lindex $box 0] [lindex $box 2]
-}
-set x_edges [lsort -integer -unique $x_edges]
-set areas {}
-foreach left [lrange $x_edges 0 end-1] right [lrange $x_edges 1 end] {
-    set bottom [expr {[$die yMin] + $edge}]
-    set spans {}
-    foreach box [lsort -integer -index 1 $blocked] {
-        if {[lindex $box 0] < $right && [lindex $box 2] > $left} {
-            lappend spans [lindex $box 1] [lindex $box 3]
+# blocks, which fill themselves, grown by the given space
+proc fill_areas {block_space} {
+    global die fill_edge_space block_views
+    set edge [units $fill_edge_space]
+    set blocked {}
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] in [dict keys $block_views]} {
+            set bbox [$inst getBBox]
+            lappend blocked [grown [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] [units $block_space]]
         }
     }
-    lappend spans [expr {[$die yMax] - $edge}] [expr {[$die yMax] - $edge}]
-    foreach {span_bottom span_top} $spans {
-        if {$span_bottom > $bottom} {
-            lappend areas [list $left $bottom $right $span_bottom]
-        }
-        set bottom [expr {max($bottom, $span_top)}]
+    set x_edges [list [expr {[$die xMin] + $edge}] [expr {[$die xMax] - $edge}]]
+    foreach box $blocked {
+        lappend x_edges [lindex $box 0] [lindex $box 2]
     }
+    set x_edges [lsort -integer -unique $x_edges]
+    set areas {}
+    foreach left [lrange $x_edges 0 end-1] right [lrange $x_edges 1 end] {
+        set bottom [expr {[$die yMin] + $edge}]
+        set spans {}
+        foreach box [lsort -integer -index 1 $blocked] {
+            if {[lindex $box 0] < $right && [lindex $box 2] > $left} {
+                lappend spans [lindex $box 1] [lindex $box 3]
+            }
+        }
+        lappend spans [expr {[$die yMax] - $edge}] [expr {[$die yMax] - $edge}]
+        foreach {span_bottom span_top} $spans {
+            if {$span_bottom > $bottom} {
+                lappend areas [list $left $bottom $right $span_bottom]
+            }
+            set bottom [expr {max($bottom, $span_top)}]
+        }
+    }
+    return $areas
 }
+set edge  [units $fill_edge_space]
+set areas [fill_areas $fill_block_space]
 
 # The whole rules fill every area. Where a level keeps lanes of TopMetal2
-# free for the level above, that layer is filled only between them.
+# free for the level above, that layer is filled only between them. Where
+# its TopMetal fill keeps further off the blocks than its other fill, Metal1
+# to Metal5 and the two TopMetals fill areas of their own.
 set fill_dir $build_dir/fill
+set topmetal_areas {}
 if {[llength $topmetal2_lanes] > 0} {
     set area_rules $fill_dir/rules_below_topmetal2.json
     set lane_rules $fill_dir/rules_topmetal2.json
+} elseif {$fill_topmetal_block_space != $fill_block_space} {
+    set area_rules $fill_dir/rules_metal.json
+    set topmetal_areas [fill_areas $fill_topmetal_block_space]
 } else {
     set area_rules $fill_dir/rules.json
 }
 
 foreach area $areas {
     density_fill -rules $area_rules -area [lmap value $area {microns $value}]
+}
+foreach area $topmetal_areas {
+    density_fill -rules $fill_dir/rules_topmetal.json -area [lmap value $area {microns $value}]
 }
 
 set lane_strips {}
@@ -286,7 +301,7 @@ set counts {}
 foreach fill [$block getFills] {
     dict incr counts [[$fill getTechLayer] getName]
 }
-puts "Fill areas  [llength $areas], TopMetal2 strips [llength $lane_strips], fill removed at keep-outs [dict size $removed]"
+puts "Fill areas  [llength $areas], TopMetal areas [llength $topmetal_areas], TopMetal2 strips [llength $lane_strips], fill removed at keep-outs [dict size $removed]"
 dict for {layer count} $counts {
     puts [format "Fill  %-10s %7d" $layer $count]
 }
