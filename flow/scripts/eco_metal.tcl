@@ -652,11 +652,15 @@ if {$step eq "finish"} {
     set die [$block getDieArea]
     set edge [expr {round($fill_edge_space * $dbu)}]
     set inside [list [expr {[$die xMin] + $edge}] [expr {[$die yMin] + $edge}] [expr {[$die xMax] - $edge}] [expr {[$die yMax] - $edge}]]
+    # The TopMetals keep the fill stage's wider space to the blocks
     set blocks {}
+    set topmetal_blocks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in [dict keys $block_views]} {
             set bbox [$inst getBBox]
-            lappend blocks [grown [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] [expr {round($fill_block_space * $dbu)}]]
+            set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+            lappend blocks [grown $box [expr {round($fill_block_space * $dbu)}]]
+            lappend topmetal_blocks [grown $box [expr {round(max($fill_block_space, $fill_topmetal_block_space) * $dbu)}]]
         }
     }
 
@@ -671,7 +675,7 @@ if {$step eq "finish"} {
         set layer [[$fill getTechLayer] getName]
         set drop [expr {![overlaps $box $inside] || [lindex $box 0] < [lindex $inside 0] || [lindex $box 1] < [lindex $inside 1]
                         || [lindex $box 2] > [lindex $inside 2] || [lindex $box 3] > [lindex $inside 3]}]
-        foreach other $blocks {
+        foreach other [expr {$layer in {TopMetal1 TopMetal2} ? $topmetal_blocks : $blocks}] {
             if {!$drop && [overlaps $box $other]} {
                 set drop 1
             }
