@@ -308,9 +308,45 @@ signoff-run-top:
 	@mkdir -p $(SIGNOFF_RUNS)
 	$(SIGNOFF) run signoff/yacuiba_ofe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
+# A release run of a level over 10,000 cells leaves the kit's full rule deck
+# out, and with it the filler width and space rules, which only that deck
+# holds. Each level's DRC therefore runs once more without the release bars,
+# in a folder of its own, where the configurations' decks.extra_rules takes
+# the full deck in. The step fails unless the DRC passed and the run printed
+# no note that the full deck was left out.
+full_deck_verdict = grep -q '^PASS  drc ' $(1) && grep -q '^SIGNOFF PARTIAL ' $(1) \
+                    && ! grep -q 'extra rules were not run' $(1)
+
+# signoff_full_deck LEVEL CONFIG
+define signoff_full_deck
+	@mkdir -p $(SIGNOFF_RUNS)
+	$(SIGNOFF) run $(2) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1).full_deck 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/$(1).full_deck.log
+	@$(call full_deck_verdict,$(SIGNOFF_RUNS)/$(1).full_deck.log) \
+	    || { echo "$(1): DRC with the kit's full rule deck did not pass, see $(SIGNOFF_RUNS)/$(1).full_deck.log"; exit 1; }
+	@echo "$(1): DRC with the kit's full rule deck passed"
+endef
+
+signoff-full-deck-tile:
+	$(call signoff_full_deck,ofe_tile,signoff/ofe_tile.toml)
+
+signoff-full-deck-top:
+	$(call signoff_full_deck,yacuiba_ofe,signoff/yacuiba_ofe.toml)
+
+# The verdict must refuse a log whose run left the full deck out and one
+# whose DRC failed
+signoff-full-deck-fails:
+	@for log in tests/fixtures/bad_full_deck_left_out.log tests/fixtures/bad_full_deck_failed.log; do \
+	    if $(call full_deck_verdict,$$log); then echo "full-deck verdict passed $$log"; exit 1; fi; \
+	    echo "full-deck verdict refused $$log, as it should"; \
+	done
+
+.PHONY: signoff-full-deck-tile signoff-full-deck-top signoff-full-deck-fails
+
 # The hand-off views and their checks follow the layout checks, since the
 # views and constraints come from the same runs.
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
+                 signoff-full-deck-tile signoff-full-deck-top signoff-full-deck-fails \
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails clock-check-routed-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails reset-edges-top reset-edges-fails layout-checks layout-checks-fails \
                  flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures revision-report revision-report-fails handoff views-check views-check-fails views-check-extraction-fails \

@@ -16,9 +16,10 @@ gds   = "build/ofe_tile/ofe_tile.gds"
 # ==============================================================
 
 # The kit's density rules, on the GDS with its metal and Activ fill, and the
-# kit's full rule deck beside its main one: the filler width and space rules
-# are only in the full deck, which a release run of this size leaves out
-# unless it is asked for
+# kit's full rule deck beside its main one, which alone holds the filler
+# width and space rules. A run with the release bars of a level over 10,000
+# cells leaves the full deck out whatever this key says, so make signoff
+# runs this DRC once more without them (signoff-full-deck-*).
 [decks]
 density = true
 extra_rules = true
