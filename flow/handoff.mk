@@ -343,6 +343,35 @@ signoff-full-deck-fails:
 
 .PHONY: signoff-full-deck-tile signoff-full-deck-top signoff-full-deck-fails
 
+# Sign-off's DRC at the top reads each signed-off tile as a black box with
+# its drawn metal and without its fill, so the filler space between the
+# top's fill and a tile's is judged here, on the merged top GDS, for every
+# filler layer of the kit's full rule deck at that deck's own space
+FILL_SEAMS_DIR    := $(BUILD)/fill_seams
+FILL_SEAM_LAYERS  := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+fill_seam_check    = $(PYTHON) flow/check_fill_seams.py --gds $(1) --top yacuiba_ofe --block ofe_tile \
+                     --drawn $(FILL_SEAM_LAYERS)
+
+fill-seams: flow/check_fill_seams.py $(TOP_GDS)
+	@mkdir -p $(FILL_SEAMS_DIR)
+	$(call fill_seam_check,$(TOP_GDS)) 2>&1 | grep -v '^Warning' | tee $(FILL_SEAMS_DIR)/yacuiba_ofe.log
+
+# The check must fail a block whose fill stands 1 um from the level's on
+# TopMetal2, as release 1.4's top did, and pass the other layers
+fill-seams-fails: flow/check_fill_seams.py tests/fixtures/bad_fill_seams.py
+	@mkdir -p $(FILL_SEAMS_DIR)
+	$(PYTHON) tests/fixtures/bad_fill_seams.py --output $(FILL_SEAMS_DIR)/bad.gds
+	@if $(call fill_seam_check,$(FILL_SEAMS_DIR)/bad.gds) > $(FILL_SEAMS_DIR)/bad.log 2>&1; then \
+	    cat $(FILL_SEAMS_DIR)/bad.log; echo "fill seam check passed $(FILL_SEAMS_DIR)/bad.gds"; exit 1; \
+	fi
+	@grep -q '^TopMetal2 .* FAIL$$' $(FILL_SEAMS_DIR)/bad.log && grep -q '^Metal1 .* pass$$' $(FILL_SEAMS_DIR)/bad.log \
+	    && grep -q '^Fill seam check FAILED on 1 layers$$' $(FILL_SEAMS_DIR)/bad.log \
+	    || { cat $(FILL_SEAMS_DIR)/bad.log; echo "fill seam check did not fail TopMetal2 alone"; exit 1; }
+	@grep -E 'FAIL|apart' $(FILL_SEAMS_DIR)/bad.log
+	@echo "fill seam check failed $(FILL_SEAMS_DIR)/bad.gds on TopMetal2, as it should"
+
+.PHONY: fill-seams fill-seams-fails
+
 # The hand-off views and their checks follow the layout checks, since the
 # views and constraints come from the same runs.
 SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-run-top \
@@ -350,7 +379,8 @@ SIGNOFF_STEPS := signoff-build-tile signoff-run-tile signoff-build-top signoff-r
                  floorplan-checks floorplan-checks-routed clock-check-routed clock-check-fails clock-check-routed-fails scan-shift-tile scan-shift-top \
                  scan-shift-fails reset-x-tile reset-x-top reset-x-fails reset-edges-top reset-edges-fails layout-checks layout-checks-fails \
                  flat-timing fill-timing flat-fill-timing density-report spare-report spare-report-fails spare-pictures revision-report revision-report-fails handoff views-check views-check-fails views-check-extraction-fails \
-                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails mutants-high-water
+                 handoff-sdc-check handoff-sdc-check-fails antenna-check antenna-check-fails fill-seams fill-seams-fails \
+                 mutants-high-water
 
 signoff:
 	@passed=0; failed=0; \
