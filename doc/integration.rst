@@ -56,7 +56,7 @@ lower than sign-off by the reference register's early and late spread, up to
 0.2515 ns on the release 1.2 top (run 025).
 
 The views of the following table are built by ``make handoff``, which run
-029 ran on the release 1.4 layouts in a clean run of ``make signoff``'s
+030 ran on the release 1.4.1 layouts in a clean run of ``make signoff``'s
 steps; the column gives the run whose sign-off made the netlists and
 parasitics. The figures
 of the other sections are those of runs 017, 019, 020 and 021, as each
@@ -65,26 +65,26 @@ names.
 =======================================  =======  ========  ===============================  ===========
 File under ``build/handoff/``            Level    Corner    Built by                         Run
 =======================================  =======  ========  ===============================  ===========
-``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 029
-``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 029
-``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 029
-``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 029
-``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 029
-``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 029
-``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 029
-``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 029
-``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 029
-``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 029
-``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 029
-``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 029
-``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 029
-``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 029
-``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 029
-``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 029
-``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 029
-``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 029
-``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 029
-``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 029
+``yacuiba_ofe/yacuiba_ofe.gds``          top      all       ``make yacuiba_ofe-gds``         run 030
+``yacuiba_ofe/yacuiba_ofe.lef``          top      all       ``make yacuiba_ofe-abstract``    run 030
+``yacuiba_ofe/yacuiba_ofe_slow.lib``     top      slow      ``make yacuiba_ofe-abstract``    run 030
+``yacuiba_ofe/yacuiba_ofe_typ.lib``      top      typ       ``make yacuiba_ofe-abstract``    run 030
+``yacuiba_ofe/yacuiba_ofe_fast.lib``     top      fast      ``make yacuiba_ofe-abstract``    run 030
+``yacuiba_ofe/yacuiba_ofe.v``            top      all       ``make signoff-run-top``         run 030
+``yacuiba_ofe/yacuiba_ofe_slow.spef``    top      slow      ``make signoff-run-top``         run 030
+``yacuiba_ofe/yacuiba_ofe_typ.spef``     top      typ       ``make signoff-run-top``         run 030
+``yacuiba_ofe/yacuiba_ofe_fast.spef``    top      fast      ``make signoff-run-top``         run 030
+``yacuiba_ofe/yacuiba_ofe_MODE_C.sdc``   top      each      ``make handoff``                 run 030
+``ofe_tile/ofe_tile.gds``                tile     all       ``make ofe_tile-gds``            run 030
+``ofe_tile/ofe_tile.lef``                tile     all       ``make ofe_tile-abstract``       run 030
+``ofe_tile/ofe_tile_slow.lib``           tile     slow      ``make ofe_tile-abstract``       run 030
+``ofe_tile/ofe_tile_typ.lib``            tile     typ       ``make ofe_tile-abstract``       run 030
+``ofe_tile/ofe_tile_fast.lib``           tile     fast      ``make ofe_tile-abstract``       run 030
+``ofe_tile/ofe_tile.v``                  tile     all       ``make signoff-run-tile``        run 030
+``ofe_tile/ofe_tile_slow.spef``          tile     slow      ``make signoff-run-tile``        run 030
+``ofe_tile/ofe_tile_typ.spef``           tile     typ       ``make signoff-run-tile``        run 030
+``ofe_tile/ofe_tile_fast.spef``          tile     fast      ``make signoff-run-tile``        run 030
+``ofe_tile/ofe_tile_MODE_C.sdc``         tile     each      ``make handoff``                 run 030
 =======================================  =======  ========  ===============================  ===========
 
 The top's GDS is complete. It holds the tiles' layouts, the kit's cell and
@@ -551,7 +551,8 @@ Signal wires, Metal4 and Metal5            1.0 um
 Clock wires, every metal                   2.0 um
 Signal pins, their metal and the next      1.5 um, so that the level above reaches each pin
 Supply straps and pins                     the kit's filler space, 3 um on TopMetal1 and TopMetal2
-Tile edge                                  0.5 um inside the tile, and the top keeps 0.5 um outside
+Tile edge                                  0.5 um inside the tile; the top keeps 0.5 um outside on
+                                           Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2
 TopMetal2 over a tile                      lanes of 11.4 um at a 30 um pitch for the top's straps
 =========================================  ==========================================================
 
@@ -560,8 +561,10 @@ the strips in comments ahead of the macro rather than as obstructions,
 since pdngen keeps a block's whole area free of a layer that the block
 obstructs. The top's TopMetal2 straps, at a 27 um offset and 30 um apart,
 run in the lanes over all four tiles, and the DRC of the merged top GDS
-holds them 3 um from the fill. A level above this block may route nothing
-over it, as section 6 gives.
+holds them 3 um from the fill. The top's own TopMetal fill keeps 3 um off
+the tiles' outlines, the kit's filler space on both TopMetals, so that it
+stands at least 3.5 um from the tiles' fill. A level above this block may
+route nothing over it, as section 6 gives.
 
 The densities of the release 1.1 GDS files are those of run 020, in windows
 of 800 um stepped by 400 um as the kit's rules place them. Metal2 and Metal3
@@ -630,11 +633,13 @@ cycle and the change of ``scan_en`` between shift and capture are not timed.
 
 Software reads the revision of the block from the read-only register ``ID``
 at offset 0x4C of the AXI4-Lite map (interface description, section 2).
-Release 1.4 reads 0x0FE0_1400. The upper half is the block code 0x0FE0 and
-the next byte the release of the base layers, 0x14 for release 1.4, both
-constants of the register block. The low byte is the metal revision, which
-reads 0x00 in release 1.4 and counts the metal-only revisions made on these
-base layers. A write to ``ID`` returns SLVERR and changes nothing.
+Release 1.4.1 reads 0x0FE0_1400, as release 1.4 did. The upper half is the
+block code 0x0FE0 and the next byte the release of the base layers, 0x14 for
+release 1.4, both constants of the register block. The low byte is the metal
+revision, which reads 0x00 in releases 1.4 and 1.4.1 and counts the
+metal-only changes of function made on these base layers; the TopMetal fill
+of release 1.4.1 is not one. A write to ``ID`` returns SLVERR and changes
+nothing.
 
 Each bit of the metal revision comes from a pair of tie cells, one tie-high
 and one tie-low, that stand side by side beside the register block's read
@@ -719,7 +724,7 @@ was made with it, and ``make signoff`` runs that flow at commit
 The releases of the block are given in the following table. Each was signed
 off whole at both levels by the sign-off command with the release bars. A
 later release replaces an earlier one, and the views of section 1 are those
-of release 1.4.
+of release 1.4.1.
 
 =======  ===========  ============  ==============================================
 Release  Commit       ``ID``        Change
@@ -727,7 +732,10 @@ Release  Commit       ``ID``        Change
 1.2      ``56c43dd``  0x0FE0_1200   spare cells, revision ties, denser fill
 1.3      ``7fa1a48``  0x0FE0_1201   HIGH_WATER and ``CLEAR[1]``, in metal only on
                                     the release 1.2 base layers
-1.4      ``8e37aa6``  0x0FE0_1400   new top base layers with two fixes of the top
+1.4      ``8e37aa6``  0x0FE0_1400   new top base layers with two fixes of the top;
+                                    its GDS breaks TM2Fil.b and is withdrawn
+1.4.1    ``3206fa2``  0x0FE0_1400   release 1.4 with the top's TopMetal fill 3 um
+                                    off the tiles
 =======  ===========  ============  ==============================================
 
 Release 1.4 keeps the tile of release 1.2 to the bit (``8_fill`` DEF sha256
@@ -740,7 +748,13 @@ configuration registers, load enables and strobes now take a copy of
 register-block reset reaches the engine only as a timed path, and the
 AXI4-Lite outputs take a read presented as ``axil_rst_n`` rises one
 ``axil_clk`` cycle later than before (specification, section 2.2).
-Software can tell the releases apart by ``ID``. HIGH_WATER and ``CLEAR[1]``
+Release 1.4.1 is release 1.4 with the top's TopMetal1 and TopMetal2 fill
+kept 3 um off the tiles' outlines, since in release 1.4's GDS the top's and
+the tiles' TopMetal2 fill stood 2.5 um apart along the east edges of the
+two bottom tiles, under the kit's filler space of 3 um (TM2Fil.b). No
+layer below TopMetal1 and no function changes, so ``ID`` reads as in
+release 1.4, whose GDS is withdrawn. Software can tell the other releases
+apart by ``ID``. HIGH_WATER and ``CLEAR[1]``
 are present when MAJOR is 0x14 or more, and with MAJOR 0x12 when METAL is 1
 or more.
 
@@ -760,6 +774,14 @@ The following items are open for the integration.
 * The tile's LEF names its TopMetal2 fill strips in comments, not as
   obstructions (section 9).
 * The SRAM macros were checked as black boxes in DRC and LVS.
+* At the top, sign-off's DRC reads each tile as a black box with its drawn
+  metal and without its fill, so the filler space between the top's fill
+  and the tiles' is judged by the project's fill seam check alone
+  (section 9; run 030). The top's fill stage may draw fill up to 0.5 um
+  from the top's outline on every layer (in release 1.4.1 its TopMetal
+  fill stops 2.0 um off it), so the fill of a level above keeps at least
+  2.5 um off that outline on TopMetal1 and TopMetal2 to hold the kit's
+  3 um filler space there.
 * The top's hold cells take 9.4% of its cell area (9.5% without the spare
   cells) against the limit of 10%, and flat hold at the fast corner is met
   with little room.

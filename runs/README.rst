@@ -95,4 +95,5 @@ Run    Record                                      Decision
 027    ``027_release.rst``                         release 1.3: clean make signoff, SIGNOFF PASS at both levels
 028    ``028_after_release.rst``                   metal-only stage held to iterations; tile trial through sign-off
 029    ``029_release.rst``                         release 1.4: new top with two RTL fixes, SIGNOFF PASS at both levels
+030    ``030_release.rst``                         release 1.4.1: top TopMetal fill 3 um off the tiles; full rule deck
 =====  ==========================================  =====================================================

@@ -567,3 +567,108 @@ Top::
     PASS  record       19 of 19 items passed, 0 s
     figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=7491 die_area_um2=7.7307e+06 core_area_um2=1.0382e+06 cell_a
     SIGNOFF PASS yacuiba_ofe: 31 passed; not applicable: frozen, rebuilt, faults
+
+Run 030, release 1.4.1 ``3206fa2``
+==================================
+
+The check lines and verdicts of the two whole sign-off runs with the release
+bars in the clean clone of run 030, tile first and then the top, and of the
+two DRC runs with the kit's full rule deck without the release bars, copied
+from the logs as printed (figure lines cut at 150 characters, notes kept for
+DRC alone, build paths shortened to ``build/``).
+
+Tile::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 11 s
+    PASS  crossings    2 of 2 items passed, 25 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  antenna      1 of 1 items passed, 1313 s
+    PASS  equiv        6 of 6 items passed, 1554 s
+    PASS  routing      6 of 6 items passed, 2535 s
+    PASS  grid         7 of 7 items passed, 2559 s
+    PASS  parasitics   3 of 3 items passed, 2578 s
+    PASS  electrical   19 of 19 items passed, 2578 s
+    PASS  corners      12 of 12 items passed, 2578 s
+    PASS  slack        36 of 36 items passed, 2578 s
+    PASS  lvs          10 of 10 items passed, 2719 s
+    PASS  bench        15 of 15 items passed, 3596 s
+    PASS  rtl          6 of 6 items passed, 3611 s
+    PASS  macros       7 of 7 items passed, 3614 s
+    PASS  coverage     3 of 3 items passed, 3620 s
+    PASS  constrained  19 of 19 items passed, 3620 s
+    PASS  clocks       10 of 10 items passed, 3620 s
+    PASS  exceptions   3 of 3 items passed, 3620 s
+    PASS  sdc          20 of 20 items passed, 3621 s
+    PASS  power        3 of 3 items passed, 3632 s
+    PASS  gatesim      24 of 24 items passed, 3664 s
+    PASS  ir           2 of 2 items passed, 3711 s
+    PASS  mutants      2 of 2 items passed, 3766 s
+    PASS  drc          3 of 3 items passed, 3773 s
+    note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=16327 die_area_um2=1.5487e+06 core_area_um2=1.5275e+06 cell_
+    SIGNOFF PASS ofe_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 8 s
+    PASS  crossings    5 of 5 items passed, 20 s
+    PASS  antenna      1 of 1 items passed, 21 s
+    PASS  placement    3 of 3 items passed, 1038 s
+    PASS  parasitics   3 of 3 items passed, 1051 s
+    PASS  electrical   19 of 19 items passed, 1051 s
+    PASS  slack        42 of 42 items passed, 1051 s
+    PASS  corners      12 of 12 items passed, 1051 s
+    PASS  grid         7 of 7 items passed, 1075 s
+    PASS  lvs          11 of 11 items passed, 1191 s
+    PASS  exceptions   3 of 3 items passed, 2213 s
+    PASS  constrained  19 of 19 items passed, 2213 s
+    PASS  clocks       22 of 22 items passed, 2213 s
+    PASS  sdc          24 of 24 items passed, 2213 s
+    PASS  bench        17 of 17 items passed, 2214 s
+    PASS  equiv        6 of 6 items passed, 2330 s
+    PASS  drc          3 of 3 items passed, 2359 s
+    note: black boxes, not checked inside: ofe_tile (passed in build/signoff-runs/ofe_tile.full/report.json)
+    note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  routing      6 of 6 items passed, 2588 s
+    PASS  macros       11 of 11 items passed, 2589 s
+    PASS  coverage     3 of 3 items passed, 3205 s
+    PASS  power        5 of 5 items passed, 3215 s
+    PASS  rtl          6 of 6 items passed, 3227 s
+    PASS  gatesim      24 of 24 items passed, 3238 s
+    PASS  ir           2 of 2 items passed, 3332 s
+    PASS  mutants      2 of 2 items passed, 3827 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_event_cycles=3 bench_match_cycles=92 bench_candidate_columns=4 synth_cells=7491 die_area_um2=7.7307e+06 core_area_um2=1.0382e+06 cell_a
+    SIGNOFF PASS yacuiba_ofe: 31 passed; not applicable: frozen, rebuilt, faults
+
+Tile, DRC with the full rule deck (``make signoff-full-deck-tile``)::
+
+    PASS  drc          3 of 3 items passed, 947 s
+    note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    SIGNOFF PARTIAL ofe_tile (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+
+Top, DRC with the full rule deck (``make signoff-full-deck-top``)::
+
+    PASS  drc          3 of 3 items passed, 1319 s
+    note: black boxes, not checked inside: ofe_tile (passed in build/signoff-runs/ofe_tile.full/report.json)
+    note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    SIGNOFF PARTIAL yacuiba_ofe (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossin
