@@ -166,5 +166,6 @@ slow corner with the fill as ground.
 CI
 ==
 
-``.ci/run`` on a fresh clone of ``3206fa2`` with ``HOME=$(mktemp -d)``: not
-yet finished when this record was written.
+``.ci/run`` passed on a fresh clone of ``3206fa2`` with ``HOME=$(mktemp -d)``:
+``26 passed, 0 failed`` in 2,624 s, beside this run. CI builds neither GDS,
+so it runs neither the full-deck DRC nor the fill seam check.
