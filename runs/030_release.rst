@@ -35,7 +35,8 @@ never measured against a tile's.
 
 The kit's two decks on three windows of 120 um around the places that the
 fault names, cut flat out of the GDS of each top, gave the following
-markers inside the windows (those on the cut lines aside):
+markers more than 5 um inside the windows (the cut itself breaks width,
+space and offgrid rules along its lines):
 
 .. code-block:: text
 
@@ -43,6 +44,18 @@ markers inside the windows (those on the cut lines aside):
                        ihp-sg13g2.drc      none
    release 1.4.1 top:  sg13g2_maximal.drc  none
                        ihp-sg13g2.drc      none
+
+The same two decks then ran on strips 40 um wide cut flat along every
+edge of the four tiles (the outline in the middle), with the kit's SRAMs
+left out as black boxes; markers within 2 um of a cut line were set aside:
+
+.. code-block:: text
+
+   release 1.4 top:    sg13g2_maximal.drc  TM2Fil.b  214 markers, all at x = 1552.53 and 3115.41 um
+   release 1.4.1 top:  sg13g2_maximal.drc  none      (331 s)
+                       ihp-sg13g2.drc      none      (287 s)
+
+The main deck was not run on release 1.4's strips.
 
 Fix
 ===
