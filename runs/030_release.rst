@@ -57,6 +57,15 @@ left out as black boxes; markers within 2 um of a cut line were set aside:
 
 The main deck was not run on release 1.4's strips.
 
+A first DRC run of the new top with the full deck (``--only drc``, working
+build), made before the tile had a whole run of its own, read the tiles'
+contents: its main deck's back-end part reported 12,288
+``metal1_pin_Offgrid`` markers, 1,024 in each of the twelve kit SRAMs
+inside the tiles (pin shapes of the SRAM's own cells off the 5 nm grid).
+It was stopped after two hours. With the tile's whole run present, as in
+``make signoff``, sign-off reads each tile as a black box, and that is how
+it came to drop the tiles' fill as well.
+
 Fix
 ===
 
