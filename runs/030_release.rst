@@ -190,4 +190,6 @@ CI
 
 ``.ci/run`` passed on a fresh clone of ``3206fa2`` with ``HOME=$(mktemp -d)``:
 ``26 passed, 0 failed`` in 2,624 s, beside this run. CI builds neither GDS,
-so it runs neither the full-deck DRC nor the fill seam check.
+so it runs neither the full-deck DRC nor the fill seam check. It passed
+again on a fresh clone of ``9d4a296``, whose code is this release's:
+``26 passed, 0 failed`` in 2,518 s.
