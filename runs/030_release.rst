@@ -80,7 +80,7 @@ The tile is unchanged (``8_fill`` DEF sha256 ``f41aee3e...``). The top's
 pieces on TopMetal1 for 6,318, 9,500 on TopMetal2 for 9,446); its cells,
 wires and Metal1 to Metal5 fill are release 1.4's to the piece, and its
 sha256 is
-``2f27b76fba106778802c63a2a2f33e5e4ad29c40c0ca0e31d73ab1dbd21f0fd2``.
+``2f27b76fba106778802cf0e591088a8bffb4f65ca16638847be2a64373224599``.
 ``ID`` still reads 0x0FE0_1400: no layer below TopMetal1 and no function
 changes.
 
