@@ -96,4 +96,5 @@ Run    Record                                      Decision
 028    ``028_after_release.rst``                   metal-only stage held to iterations; tile trial through sign-off
 029    ``029_release.rst``                         release 1.4: new top with two RTL fixes, SIGNOFF PASS at both levels
 030    ``030_release.rst``                         release 1.4.1: top TopMetal fill 3 um off the tiles; full rule deck
+031    ``031_hash_check.rst``                      recorded DEF hashes rebuilt; run 030's top hash corrected
 =====  ==========================================  =====================================================
